@@ -1,0 +1,347 @@
+Plover-SPW specification
+========================
+
+Plover-SPW is the spill page writer of the query-offload card. It takes the
+filter's column batches, builds rows, packs them into 4 KiB pages, compresses
+each page with an LZ4-style coder and writes it to card DRAM over AXI4. The
+card carries eight of them. The block is hardened as one flat level,
+``plover_spw``, in ASAP7 at 900 MHz, with about 50,000 cells and 14 SRAM
+macros. What is seen at the ports and registers is specified in the interface
+note (Plover-SPW interface); this note covers how the block is built.
+
+Units
+-----
+
+Data moves west to east, and every unit runs on clk_core except the ring node.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - job
+   * - u_col_in
+     - spw_col_in
+     - two-entry skid buffer on the column stream, col_ready from a flip-flop
+   * - u_transpose
+     - spw_transpose
+     - stages a batch column by column in one 256x64 bank while the other bank
+       is read out row by row, checks the batch limit
+   * - u_row_asm
+     - spw_row_asm
+     - builds rows, closes pages, writes the four page-buffer copies and
+       publishes the committed and final lengths
+   * - u_lz
+     - spw_lz
+     - hash front end, head and chain tables, four compare lanes, match select
+       and extension
+   * - u_pack
+     - spw_pack
+     - turns literal and match decisions into sequences and builds the header
+   * - u_axi_wr
+     - spw_axi_wr
+     - AXI4 write master, bursts, response tracking, header-last ordering,
+       drain
+   * - u_regs
+     - spw_regs
+     - configuration and status registers
+   * - u_ring
+     - spw_ring_node
+     - ring node on clk_ring, with the request crossing to u_regs
+   * - u_mbist
+     - spw_mbist
+     - March C- on all 14 memories
+   * - u_clk_ctrl
+     - spw_clk_ctrl
+     - unit clock-gate enables, reset synchronizers and idle detection
+
+Wrappers keep kit cells out of the units: spw_sram_256x64, spw_sram_256x128
+and spw_rf_128x64 (each with its own clock gate and the MBIST multiplexer),
+spw_clock_gate, spw_sync and spw_reset_sync.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - role
+     - count
+     - macro
+     - size (um)
+     - use
+   * - transpose banks
+     - 2
+     - fakeram_256x64
+     - 16.72 x 42.00
+     - one read or write a cycle
+   * - chain banks
+     - 4
+     - fakeram_256x64
+     - 16.72 x 42.00
+     - one read or write a cycle
+   * - page-buffer copies
+     - 4
+     - fakeram_256x128
+     - 16.72 x 84.00
+     - one read or write a cycle
+   * - head banks
+     - 4
+     - fakeregfile_128x64
+     - 8.36 x 33.60
+     - one read and one masked write a cycle
+
+The 14 macros cover 10,955 um2. The kit ships a typical view only, and sign-off
+derates it by 10%, so a read is taken as about 240 ps from the clock. Read data
+of the transpose and page buffer is registered before more than one level of
+logic. The head and chain outputs drive the next memory's address through the
+grant and forwarding logic in the same cycle.
+
+Our simulation models keep the LEF pin names and write plainly: a write
+replaces the word (the regfile's under its bit mask), a read returns the word
+before a write in the same cycle to the same address, and read data holds
+until the next read. Every memory enable is low in a cycle in which the memory
+is neither read nor written.
+
+Compressor
+----------
+
+The compressor works on one page at a time. Positions are byte addresses
+0 to n - 1 in the page image of length n. It scans groups of four positions,
+group g holding positions 4g to 4g + 3 on lanes 0 to 3. The pipeline is rigid:
+every stage advances together, and a cycle in which it cannot advance freezes
+all of it. It freezes
+
+* in a cycle in which the row assembler writes the page buffer (the write takes
+  all four copies);
+* while the window of the next group is not yet committed and the page is not
+  final;
+* while the extension step runs;
+* while the packer cannot take the next decision.
+
+The result therefore depends on the page's bytes alone, and the reference
+model computes the exact sequence stream group by group. The stages are these.
+
+C1, hash. For each lane with p + 3 < n, the 32-bit word w of bytes p to p + 3
+gives h = w[10:0] xor w[21:11] xor {0, w[31:22]} (11 bits). Bank is h[1:0],
+slot h[3:2] and row h[10:4]. A lane with p + 3 >= n has no hash. Group g
+enters the pipeline only when the committed length reaches
+min(n, 4g + 3 + COMPARE_BYTES) or the page is final.
+
+C2, head grant and read. In each bank the lowest lane with a hash in that bank
+is granted, and every lane with a hash in the same bank and row is granted
+with it. The other lanes are not granted. The granted row of each bank is read.
+
+C3, candidates and insertion. A head slot is 16 bits, a page tag in 15:12 and
+a position in 11:0. Tag 15 is never valid, and the page tag counts 0 to 14
+and wraps, one step a page. For a granted lane at position p, the head value
+is the slot's value as seen after every earlier insertion: the bank output,
+replaced by the previous group's write to the same slot, replaced by an earlier
+lane of this group with the same hash. The candidate is valid when its tag
+equals the page tag and its position is below p. When group g is above the
+highest group inserted so far, every granted lane writes (page tag, p) into its
+slot (the last lane wins a slot), and the group's chain word is written with
+the head value of each granted lane, or 0xFFFF for a lane that is not granted
+or has no hash. A group at or below the highest inserted group writes nothing.
+
+Chain read. In the same cycle each lane with a valid head candidate c asks for
+the chain word of group c / 4, in chain bank (c / 4) mod 4, row c / 16. The
+group's own chain write takes its bank, and among the rest the lowest lane that
+asks for a bank is granted, sharing with lanes that ask for the same row. The
+chain value for c is slot c mod 4 of that word. It is a valid chain candidate
+when its tag equals the page tag and its position is below c.
+
+C4, page-buffer read. Lane i reads copy i at word c / 16 for its head
+candidate. The window bytes come from the page buffer too: in the C4 cycle of
+every group with g mod 4 = 3, copy 3 reads the next window word instead, so
+lane 3 of such a group has its head candidate dropped after insertion (no chain
+read, no compare). After a restart the window is refilled before the first
+group enters C1. In the next cycle lane i reads the word of its chain candidate if
+the next group's lane i has no valid head candidate (a dropped one counts as
+none), and otherwise drops the chain candidate.
+
+C5 and C6, compare. For a candidate c at position p the fetched bytes are
+F = min(COMPARE_BYTES, 16 - c mod 16, n - p). The length is the count of
+leading bytes k < F with byte p + k equal to byte c + k. A length below 4 is no
+match. Head candidates are compared in C5 and chain candidates in C6.
+
+C7, select. Let e be the end of the last match of the page (0 at the start).
+Lanes with p < e are masked. Among the other lanes, the longest match wins,
+over head and chain candidates alike, with the lower lane first and then the
+head candidate first on a tie. A winner at p with length L and candidate c is a
+match of offset p - c. It ends the literal run at p, and e becomes p + L unless
+the extension runs.
+
+Extension. It runs when the winner's length equals COMPARE_BYTES, that is when
+all COMPARE_BYTES bytes were fetched and matched. It compares COMPARE_BYTES
+bytes a cycle from p + L and c + L, reading two consecutive words from two
+copies for each side, and stops at a mismatch, at n, or at a length of 273. It
+waits while the bytes it needs are not committed and the page is not final.
+Groups g + 1 to g + 4 have been inserted by then. The groups in flight are
+dropped, and the front end restarts at group e / 4, with lanes below e masked.
+Groups up to the highest inserted group are scanned again without writing.
+
+Literals and sequences. Bytes that no match covers are literals. The packer
+emits a literal-only sequence whenever 64 literals are pending, a sequence of
+the pending literals and the match at each match, and a literal-only sequence
+of the pending literals, if any, at the page end.
+
+Page end. After the last group the page is final, the packer flushes, the
+compressed length is known and the page buffer is handed back to the row
+assembler.
+
+Head-table clear. After a core reset and after MBIST every head slot is
+written with 0xFFFF and the page tag set to 0.
+
+Throughput
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - cycles for a 4 KiB page
+   * - scan of 4,096 positions, four a cycle
+     - 1,024
+   * - page-buffer writes, one frozen cycle each
+     - 256
+   * - pipeline fill and drain
+     - 12
+   * - last sequence, header and page-buffer hand-over
+     - 8
+   * - planned total, incompressible data
+     - 1,300
+   * - specification
+     - 1,400
+
+The plan first counted page-buffer writes as lost candidates rather than
+cycles. A write steals all four copies, and a lost candidate depends on when
+the assembler writes, so the compressed size would depend on timing and the
+model could not predict it. We freeze the whole pipeline instead, which keeps
+the output a function of the data and costs 256 cycles a page. Extensions add
+their own cycles but cover at least COMPARE_BYTES + 1 bytes each, so they only
+occur on compressible data. The transpose takes one 64-bit word a cycle and the
+row assembler makes up to 8 bytes a cycle, so neither limits the page rate.
+The bench prints ``FIGURE page_cycles N``, the mean cycles per page over at
+least four back-to-back incompressible pages after the first.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - modes
+   * - clk_core
+     - clk_core
+     - 1.111 ns
+     - func, mbist
+   * - clk_ring
+     - clk_ring
+     - 8.0 ns, asynchronous to clk_core
+     - func, mbist
+   * - both
+     - the same ports
+     - 10.0 ns
+     - shift
+
+Setup uncertainty is 30 ps and hold 8 ps in every mode, with 5% derates early
+and late, and 10% on the macros, which have a typical view only. In shift both
+clock ports run at 100 MHz with scan_en and scan_mode held at 1, and each
+domain has its own chains. In mbist the core clock runs at speed and the memory
+multiplexers are held on the MBIST side by case analysis on the MBIST run
+register, which func holds the other way.
+
+Resets are synchronized on both edges (interface note, Resets). The third
+stage of each synchronizer is the domain's reset, and the second stage lowers
+col_ready one cycle early. All other flip-flops reset synchronously or not at
+all, since no ASAP7 scan flip-flop has an asynchronous reset. In scan mode the
+reset pins go straight past the synchronizers.
+
+Clocks are gated in two levels. Each unit has a gate near the root, enabled
+from registered work-pending state, and register banks with a load enable sit
+behind gates of their own. Every memory has its own gate in its wrapper,
+enabled by any requester's access, by MBIST and by reset. The synchronized
+reset is ORed into every gate enable, and every gate's test enable is scan_en.
+Only the enable logic, synchronizers and skid-buffer control run ungated. At
+least 92% of flip-flops sit behind a gate.
+
+The ring request crosses to clk_core as a level held until acknowledged,
+through two-stage synchronizers, with its address and data held stable
+meanwhile. The response crosses back the same way.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - budget
+     - what is left at SS
+   * - column stream
+     - west
+     - 720 ps in and out
+     - 1,111 - 720 - 30 = 361 ps, less 5% derate, for a flip-flop and one gate
+   * - AXI4 write
+     - east
+     - 500 ps in and out
+     - 581 ps for a flip-flop output, or a ready input's buffer tree
+   * - ring
+     - south
+     - half of 8 ns
+     - 3,970 ps
+   * - scan (shift)
+     - south
+     - half of 10 ns
+     - 4,970 ps
+
+Every port is driven by BUFx4_ASAP7_75t_R and outputs carry 10 fF. Budgets
+count from the mean clock arrival at the registers.
+
+Floorplan
+---------
+
+Sizes. The macros cover 10,955 um2. At about 7,800 um2 of cells after scan,
+clock tree and repair, 54% utilization needs a core of
+(10,955 + 7,800) / 0.54 = 34,730 um2, so a 1.5 : 1 core of about 228 x 152 um.
+The outline is fixed at RTL freeze from the frozen design's area.
+
+The macros stand in a band along the north edge in data-flow order, flush
+with the edge, pins facing the logic that uses them.
+
+* The transpose banks stand one above the other near the west edge, mirrored
+  so that their pins face east towards the row assembler.
+* The four page-buffer copies form two facing pairs, each pair with its two
+  compare lanes in an open channel of 12 to 15 um between the pin edges.
+* The head banks stand two above two between the page-buffer pairs, in R0 and
+  MY, facing a channel that holds the forwarding logic.
+* The chain banks stand as a facing pair east of the second page-buffer pair.
+* The hash front end, match select, packer, registers, ring node and MBIST
+  fill the area south of the band. The packer and AXI master sit against the
+  east edge.
+
+Pins: the column stream on the west edge, AXI on the east edge, ring, scan,
+clocks and resets on the south edge. Signals route on M1 to M7. The grid has
+M1 and M2 rails, M5 and M6 straps across the cells and over the macros' M4
+pins, M7 straps to carry the via stacks, and M8 and M9 for power only. Bumps
+sit on M9 at a 50 um pitch, VDD and VSS alternating.
+
+Test
+----
+
+Scan uses 16 chains, chain 15 for the ring domain, stitched by placement after
+the first global placement. Chains avoid the synchronizers' first stages and
+the reset synchronizers. MBIST is described in the interface note.
+
+Sizing
+------
+
+COMPARE_BYTES is a parameter of the top, planned at 8 and allowed from 4 to
+16. It sets the width of the aligners and comparators of the four lanes and
+the extension step. It is set after the first synthesis to come nearest
+50,000 cells.
