@@ -144,21 +144,27 @@ slot (the last lane wins a slot), and the group's chain word is written with
 the head value of each granted lane, or 0xFFFF for a lane that is not granted
 or has no hash. A group at or below the highest inserted group writes nothing.
 
-Chain read. In the same cycle each lane with a valid head candidate c asks for
-the chain word of group c / 4, in chain bank (c / 4) mod 4, row c / 16. The
-group's own chain write takes its bank, and among the rest the lowest lane that
-asks for a bank is granted, sharing with lanes that ask for the same row. The
-chain value for c is slot c mod 4 of that word. It is a valid chain candidate
-when its tag equals the page tag and its position is below c.
+Chain read. In the same cycle each lane with a valid head candidate c that is
+not dropped (below) asks for the chain word of group c / 4, in chain bank
+(c / 4) mod 4, row c / 16. When the group inserts, its own chain write takes
+its bank. Among the remaining requests the lowest lane that asks for a bank is
+granted, sharing with lanes that ask for the same row. The chain value for c is
+slot c mod 4 of that word. It is a valid chain candidate when its tag equals
+the page tag and its position is below c.
 
-C4, page-buffer read. Lane i reads copy i at word c / 16 for its head
-candidate. The window bytes come from the page buffer too: in the C4 cycle of
-every group with g mod 4 = 3, copy 3 reads the next window word instead, so
-lane 3 of such a group has its head candidate dropped after insertion (no chain
-read, no compare). After a restart the window is refilled before the first
-group enters C1. In the next cycle lane i reads the word of its chain candidate if
-the next group's lane i has no valid head candidate (a dropped one counts as
-none), and otherwise drops the chain candidate.
+C4, page-buffer reads. In each cycle copy i serves one read, by this priority:
+
+1. the next window word, on copy 3 only, when the group in C3 has
+   g mod 4 = 3;
+2. the head candidate of lane i of the group in C3, at word c / 16;
+3. the chain candidate of lane i of the group before it.
+
+So lane 3 of a group with g mod 4 = 3 has its head candidate dropped after
+insertion (no chain read, no compare), and lane 3 of a group with g mod 4 = 2
+never gets its chain candidate. Lane i's chain candidate of group G is dropped
+when lane i of group G + 1 has a valid head candidate that is not dropped. The
+page's last group has no successor, so its chain candidates are kept. After a
+restart the window is refilled before the first group enters C1.
 
 C5 and C6, compare. For a candidate c at position p the fetched bytes are
 F = min(COMPARE_BYTES, 16 - c mod 16, n - p). The length is the count of
@@ -166,20 +172,24 @@ leading bytes k < F with byte p + k equal to byte c + k. A length below 4 is no
 match. Head candidates are compared in C5 and chain candidates in C6.
 
 C7, select. Let e be the end of the last match of the page (0 at the start).
-Lanes with p < e are masked. Among the other lanes, the longest match wins,
-over head and chain candidates alike, with the lower lane first and then the
-head candidate first on a tie. A winner at p with length L and candidate c is a
+Lanes with p < e are masked. Among the other lanes the candidates are taken in
+the order lane 0 head, lane 0 chain, lane 1 head and so on, and the first of
+the longest lengths of at least 4 wins. A winner at p with length L and candidate c is a
 match of offset p - c. It ends the literal run at p, and e becomes p + L unless
 the extension runs.
 
 Extension. It runs when the winner's length equals COMPARE_BYTES, that is when
-all COMPARE_BYTES bytes were fetched and matched. It compares COMPARE_BYTES
-bytes a cycle from p + L and c + L, reading two consecutive words from two
-copies for each side, and stops at a mismatch, at n, or at a length of 273. It
-waits while the bytes it needs are not committed and the page is not final.
-Groups g + 1 to g + 4 have been inserted by then. The groups in flight are
-dropped, and the front end restarts at group e / 4, with lanes below e masked.
-Groups up to the highest inserted group are scanned again without writing.
+all COMPARE_BYTES bytes were fetched and matched. Each step compares
+min(COMPARE_BYTES, n - a, 273 - L) bytes from a = p + L and c + L, reading two
+consecutive words from two copies for each side, and the extension stops at
+the first step whose matching bytes fall short of COMPARE_BYTES. A step waits
+while the bytes it needs are not committed and the page is not final. When the
+extension starts, the groups up to min(g + 4, last group) have been inserted,
+and the highest inserted group is raised to that. The groups in flight are
+dropped, the match goes to the packer, and the front end restarts at group
+e / 4, with lanes below e masked. Groups up to the highest inserted group are
+scanned again without writing, and a group that does not insert neither
+forwards its own lanes' heads nor writes a chain word.
 
 Literals and sequences. Bytes that no match covers are literals. The packer
 emits a literal-only sequence whenever 64 literals are pending, a sequence of
