@@ -376,14 +376,15 @@ AXI4 write master
    * - awburst
      - INCR
    * - awlen
-     - 0 to 15
+     - 0 to 7
    * - awlock, awprot
      - 0
    * - awcache
      - 0011 (bufferable, modifiable)
 
-A page's sequences are written from offset 16 in bursts that never cross a
-256-byte boundary, so no burst crosses 4 KiB. The last beat of a page's data
+A page's sequences are written from offset 16 in bursts of up to eight beats
+that never cross a 128-byte boundary, so no burst crosses 4 KiB. A burst's
+beats are offered after its address handshake. The last beat of a page's data
 has strobes for its valid bytes only. At most four bursts are outstanding.
 WVALID is never raised for a burst before its AWVALID. A raised VALID stays
 high with its payload unchanged until READY. BREADY is high except in a cold
