@@ -425,15 +425,20 @@ module spw_lz #(
   // Head table write: one row a bank, the last lane wins a slot.
   reg [63:0] insert_data [0:3];
   reg [63:0] insert_mask [0:3];
+  integer    slot;
 
+  // The slot is picked by a loop rather than a variable part-select. Synthesis turns
+  // a variable-offset write into a shift that the netlist simulation reads wrongly.
   always @* begin
     for (k = 0; k < 4; k = k + 1) begin
       insert_data[k] = 64'd0;
       insert_mask[k] = 64'd0;
       for (j = 0; j < 4; j = j + 1) begin
-        if (c3_grant[j] && (c3_hash[j][1:0] == k[1:0])) begin
-          insert_data[k][16*c3_hash[j][3:2] +: 16] = {page_tag, c3_group, j[1:0]};
-          insert_mask[k][16*c3_hash[j][3:2] +: 16] = 16'hffff;
+        for (slot = 0; slot < 4; slot = slot + 1) begin
+          if (c3_grant[j] && (c3_hash[j][1:0] == k[1:0]) && (c3_hash[j][3:2] == slot[1:0])) begin
+            insert_data[k][16*slot +: 16] = {page_tag, c3_group, j[1:0]};
+            insert_mask[k][16*slot +: 16] = 16'hffff;
+          end
         end
       end
     end
