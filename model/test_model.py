@@ -154,6 +154,8 @@ class HandCases(unittest.TestCase):
     """Pages whose streams were worked out from the compressor rules."""
 
     def stream(self, page, **options):
+        # the streams below were worked out for eight compare bytes
+        options.setdefault("compare_bytes", 8)
         compressor = model.Compressor(**options)
         matches, stats = compressor.compress(page)
         return model.pack(page, matches), matches, stats

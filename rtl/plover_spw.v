@@ -1,6 +1,6 @@
 // Plover-SPW spill page writer, top level.
 module plover_spw #(
-  parameter COMPARE_BYTES = 8
+  parameter COMPARE_BYTES = 16
 ) (
   input  wire         clk_core,
   input  wire         rst_core_n,
