@@ -17,3 +17,7 @@ model = ["tb/macros/fakeram_256x128.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.v"]
+
+[[fault]]
+patch = "tests/faults/page_buffer_stuck_bit.patch"
+fails = "bench:run/test=mbist"
