@@ -1,0 +1,160 @@
+source [file join [file dirname [info script]] setup.tcl]
+check_constraints floorplan
+set block [ord::get_db_block]
+
+# MACROS BY ROLE
+# Each memory is found through the wrapper that holds it, whatever separator synthesis used.
+proc find_macro {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "floorplan: [llength $found] macros match $pattern, expected one"
+  }
+  return [lindex $found 0]
+}
+
+foreach bank {0 1} {
+  set macros(transpose,$bank) [find_macro "u_transpose?u_bank$bank?u_mem"]
+}
+foreach lane {0 1 2 3} {
+  set macros(copy,$lane) [find_macro "u_lz?u_copy$lane?u_mem"]
+  set macros(head,$lane) [find_macro "u_lz?u_head$lane?u_mem"]
+  set macros(chain,$lane) [find_macro "u_lz?u_chain$lane?u_mem"]
+}
+
+# OUTLINE
+# The core is a 1.5:1 rectangle at 54% utilization of the synthesized cells and macros. Its height is a
+# multiple of 2.16 um (8 rows, 45 M4 tracks), so that macros flush with the north edge sit on the M4 tracks.
+set utilization 0.54
+set aspect 1.5
+set margin 2.16
+set row_step 2.16
+set site_width 0.054
+
+set design_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set design_area [expr {$design_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+set core_area [expr {$design_area / $utilization}]
+set core_width [expr {sqrt($core_area * $aspect)}]
+set core_height [expr {$core_width / $aspect}]
+
+# MACRO BAND
+# West to east: transpose banks, page-buffer pair 0/1, head banks, page-buffer pair 2/3, chain banks.
+# Pin edges face each other across 15 um lane channels. Back edges stand two halos apart.
+set halo 1.08
+set lane_channel 15.0
+set transpose_channel 12.0
+set back_gap [expr {2 * $halo}]
+set east_room 12.0
+
+set ram_width [ord::dbu_to_microns [[$macros(copy,0) getMaster] getWidth]]
+set rf_width [ord::dbu_to_microns [[$macros(head,0) getMaster] getWidth]]
+set band_width [expr {$ram_width + $transpose_channel + 2 * $ram_width + $lane_channel + $back_gap \
+                      + 2 * $rf_width + $lane_channel + $back_gap + 2 * $ram_width + $lane_channel \
+                      + $back_gap + 2 * $ram_width + $lane_channel}]
+set band_height [ord::dbu_to_microns [[$macros(copy,0) getMaster] getHeight]]
+set bank_height [ord::dbu_to_microns [[$macros(transpose,0) getMaster] getHeight]]
+set rf_height [ord::dbu_to_microns [[$macros(head,0) getMaster] getHeight]]
+# A core too narrow for the band grows at the same aspect ratio.
+if {$core_width < $band_width + $east_room} {
+  set core_width [expr {$band_width + $east_room}]
+  set core_height [expr {$core_width / $aspect}]
+}
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {ceil($core_height / $row_step) * $row_step}]
+puts [format "floorplan: cells and macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
+        $design_area $core_width $core_height [expr {100 * $design_area / ($core_width * $core_height)}]]
+
+set core_top [expr {$margin + $core_height}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] $core_top]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# MACRO PLACEMENT
+# fakeram pins lie on the west edge in R0, so MY turns them east.
+proc place_memory {inst x top orientation} {
+  set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
+  place_macro -macro_name [$inst getName] -location [list $x [expr {$top - $height}]] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+set x $margin
+place_memory $macros(transpose,0) $x $core_top MY
+place_memory $macros(transpose,1) $x [expr {$core_top - $bank_height}] MY
+set transpose_east [expr {$x + $ram_width}]
+
+set x [expr {$transpose_east + $transpose_channel}]
+place_memory $macros(copy,0) $x $core_top MY
+set x [expr {$x + $ram_width + $lane_channel}]
+place_memory $macros(copy,1) $x $core_top R0
+
+set x [expr {$x + $ram_width + $back_gap}]
+place_memory $macros(head,0) $x $core_top MY
+place_memory $macros(head,1) $x [expr {$core_top - $rf_height}] MY
+set x [expr {$x + $rf_width + $lane_channel}]
+place_memory $macros(head,2) $x $core_top R0
+place_memory $macros(head,3) $x [expr {$core_top - $rf_height}] R0
+
+set x [expr {$x + $rf_width + $back_gap}]
+place_memory $macros(copy,2) $x $core_top MY
+set x [expr {$x + $ram_width + $lane_channel}]
+place_memory $macros(copy,3) $x $core_top R0
+
+set x [expr {$x + $ram_width + $back_gap}]
+place_memory $macros(chain,0) $x $core_top MY
+place_memory $macros(chain,1) $x [expr {$core_top - $bank_height}] MY
+set x [expr {$x + $ram_width + $lane_channel}]
+place_memory $macros(chain,2) $x $core_top R0
+place_memory $macros(chain,3) $x [expr {$core_top - $bank_height}] R0
+
+# MACRO CHECKS
+# Every macro lies inside the core, overlaps no other and has its M4 pins on the 48 nm track grid.
+set track [ord::microns_to_dbu 0.048]
+set core [$block getCoreArea]
+set placed {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "floorplan: [$inst getName] leaves the core"
+  }
+  if {[$box yMin] % $track} {
+    error "floorplan: [$inst getName] is off the M4 track grid"
+  }
+  foreach other $placed {
+    set near [$other getBBox]
+    if {[$box xMin] < [$near xMax] && [$near xMin] < [$box xMax] && [$box yMin] < [$near yMax] && [$near yMin] < [$box yMax]} {
+      error "floorplan: [$inst getName] overlaps [$other getName]"
+    }
+  }
+  lappend placed $inst
+}
+
+# ROWS AND TAPS
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $halo -halo_width_y $halo
+
+# CHANNEL BLOCKAGES
+# The channel east of the transpose banks only carries their pins, so it is kept free of logic
+# during global placement. The lane, head and chain channels hold their logic and stay open.
+set band_bottom [expr {$core_top - $band_height}]
+create_blockage -soft -region [list $transpose_east $band_bottom [expr {$transpose_east + $transpose_channel}] $core_top]
+
+# PINS
+# Column stream west and AXI east, both below the macro band. Ring, scan, clocks and resets south.
+set band_floor [expr {$band_bottom - $halo}]
+set_io_pin_constraint -region left:0-$band_floor -pin_names [get_ports col_*]
+set_io_pin_constraint -region right:0-$band_floor -pin_names [get_ports axi_*]
+set_io_pin_constraint -region bottom:* -pin_names [get_ports {ring_* scan_* clk_* rst_*}]
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
+
+# OUTPUT
+write_db $::env(FLOW_OUT)/floorplan.odb
+write_def $::env(FLOW_OUT)/floorplan.def

@@ -1,0 +1,61 @@
+source [file join [file dirname [info script]] setup.tcl]
+check_constraints place
+
+# CELLS FOR REPAIR
+# The weakest sizes crowd the pins, and DFFHQx4 has no scan twin. SLVT leaks several times more
+# than RVT, so it is held back until RVT and LVT have failed to meet the clock.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN*}
+set_dont_use *_ASAP7_75t_SL
+
+# ROUTING LAYERS
+# Signals stay on M2 to M7. M1 holds the cell pins and M8 and M9 belong to the grid.
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# SCAN FLIP-FLOPS
+source [file join [file dirname [info script]] scan_swap.tcl]
+global_connect
+check_supplies place
+
+# PORT BUFFERS
+# Every switching port gets its own RVT buffer. scan_en and scan_mode are constant in this mode
+# and get their trees from timing-driven placement.
+buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density 0.70
+estimate_parasitics -placement
+report_worst_slack -max -digits 1 > $::env(FLOW_OUT)/global.wns.rpt
+report_tns -digits 1 > $::env(FLOW_OUT)/global.tns.rpt
+report_checks -path_delay max -group_path_count 5 -format end > $::env(FLOW_OUT)/global.paths.rpt
+
+# SCAN CHAINS
+source [file join [file dirname [info script]] scan_stitch.tcl]
+check_constraints place
+
+# REPAIR AND LEGALIZATION
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+if {[sta::worst_slack -max] < 0} {
+  unset_dont_use *_ASAP7_75t_SL
+  repair_timing -setup
+}
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_worst_slack -max -digits 1 > $::env(FLOW_OUT)/place.wns.rpt
+report_tns -digits 1 > $::env(FLOW_OUT)/place.tns.rpt
+report_worst_slack -min -digits 1 > $::env(FLOW_OUT)/place.hold.rpt
+report_checks -path_delay max -group_path_count 5 > $::env(FLOW_OUT)/place.paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(FLOW_OUT)/place.electrical.rpt
+report_design_area > $::env(FLOW_OUT)/place.area.rpt
+
+report_cell_mix $::env(FLOW_OUT)/place.cells.rpt
+
+write_db $::env(FLOW_OUT)/place.odb
+write_def $::env(FLOW_OUT)/place.def
+write_verilog $::env(FLOW_OUT)/place.v

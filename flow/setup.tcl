@@ -1,0 +1,74 @@
+# LIBRARIES
+foreach lib $::env(FLOW_LIBS) {
+  read_liberty $lib
+}
+
+# DESIGN
+if {[info exists ::env(FLOW_INPUT_DB)]} {
+  read_db $::env(FLOW_INPUT_DB)
+} else {
+  foreach lef $::env(FLOW_LEFS) {
+    read_lef $lef
+  }
+  read_verilog $::env(FLOW_NETLIST)
+  link_design $::env(FLOW_TOP)
+}
+set_thread_count $::env(FLOW_THREADS)
+
+# CONSTRAINTS
+foreach sdc $::env(FLOW_SDC) {
+  read_sdc $sdc
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# CHECKS
+# An unconstrained endpoint, an unclocked register or a loop stops the stage.
+proc check_constraints {stage} {
+  set report $::env(FLOW_OUT)/$stage.check_setup.rpt
+  check_setup -verbose > $report
+  set text [string trim [read [set file [open $report]]]]
+  close $file
+  if {$text ne ""} {
+    puts $text
+    error "$stage: check_setup found gaps in the constraints, see $report"
+  }
+}
+
+# Every supply pin must be on VDD or VSS once global_connect has run.
+proc check_supplies {stage} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        puts "$stage: [$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+        incr open
+      }
+    }
+  }
+  if {$open} {
+    error "$stage: $open supply pins are unconnected"
+  }
+}
+
+# Cell count, area and threshold mix, without macros and taps.
+proc report_cell_mix {file} {
+  set cells 0
+  set area 0.0
+  array set flavour {R 0 L 0 SL 0}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+    incr cells
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} {
+      incr flavour($vt)
+    }
+  }
+  set summary [open $file w]
+  puts $summary "cells $cells"
+  puts $summary [format "area_um2 %.1f" $area]
+  foreach vt {R L SL} {
+    puts $summary [format "share_%s %.1f" $vt [expr {100.0 * $flavour($vt) / $cells}]]
+  }
+  close $summary
+}
