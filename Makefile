@@ -52,7 +52,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: FORCE all synth floorplan pdn place cts route equivalence early check-floorplan ci-flow picture clean
+.PHONY: FORCE all synth floorplan pdn place cts route equivalence early check-floorplan ci-flow picture clean test-model bench ci
 
 all: place
 
@@ -155,6 +155,17 @@ ci-flow:
 	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check-floorplan
+
+# TESTS
+# The model's self-checks and case files, then the testbench with its mutants and coverage.
+test-model:
+	python3 -m unittest
+	python3 model/gen_cases.py --check
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/bench
+
+ci: test-model bench ci-flow
 
 # PICTURE
 picture: $(PLACE_DIR)/place.odb

@@ -104,7 +104,14 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/func/clocks.sdc"
+      "constraints/func/clocks.sdc",
+      "constraints/func/modes.sdc",
+      "constraints/func/drive.sdc",
+      "constraints/func/column.sdc",
+      "constraints/func/axi.sdc",
+      "constraints/func/ring.sdc",
+      "constraints/func/scan.sdc",
+      "constraints/func/resets.sdc"
     ]
   },
   "goal": {

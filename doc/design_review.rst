@@ -1,0 +1,201 @@
+Plover-SPW design review
+========================
+
+The plan was reviewed against the requirements alone, by readers who had no
+part in it, each working concrete cases through it. Every finding below was
+shown with a failing case, and the plan was fixed before the RTL. Findings
+R1 to R13 come from the first review. S1 to S6 come from a second reading of
+the plan, and A1 to A3 are changes that we made to the architecture while
+writing the specification, reviewed the same way.
+
+Bench runs are named by their ``+test=`` argument. A run that still fails is
+listed in tb/pending and in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - A core reset alone lands with six of 16 beats sent, or with write
+       responses outstanding. The fabric waits for ten beats forever, and
+       after the reset old responses are counted against new bursts, so a
+       header can overtake its data.
+     - serious
+     - The AXI master drains before its own reset: a raised AWVALID stays
+       until accepted, an offered beat is held, later beats carry zero
+       strobes, BREADY stays high until nothing is outstanding. The dropped
+       page gets no header. The drain bound is stated.
+     - core_reset (address pending under back-pressure, mid-burst, responses
+       outstanding)
+   * - R2
+     - A core reset while a unit's gate is closed gives its synchronous-reset
+       flip-flops no edge, so the page pointer and configuration survive and
+       the next page carries dropped rows.
+     - serious
+     - The synchronized reset is ORed into every unit and bank gate enable,
+       the reset lasts at least 16 cycles, and every gate's test enable is
+       scan_en.
+     - core_reset (reset while idle with a part page, register read-back);
+       the four-state netlist run at the first full pass
+   * - R3
+     - MBIST on an idle block sees no memory clock edge, since memory clocks
+       follow work-pending enables. MBIST during traffic overwrites the page
+       buffer and the page goes out with a valid header.
+     - serious
+     - MBIST starts only with ENABLE and BUSY low, else ERROR.MBIST_REFUSED.
+       While it runs col_ready is low, the AXI master is idle and every
+       memory gate is open. Each macro has its own gate in its wrapper.
+     - mbist (idle block, refused start during traffic, planted stuck bit)
+   * - R4
+     - 200 rows of int64, int32 and int16 need 350 words of a 256-word bank,
+       so row 0 waits for a column that has no room and col_ready stays low
+       forever.
+     - serious
+     - The batch limit is stated in bank words (data, null and length words).
+       A larger batch is discarded to its end with col_ready high, an error
+       bit and a dropped count. A batch that fits a bank always fits a page.
+     - limits (batch at the limit, one word over, a 2,100-byte value)
+   * - R5
+     - A burst ends with five rows in an open page and nothing follows, so
+       the page never closes. An exactly full page waits for a 17th row.
+     - serious
+     - A page closes before a row that does not fit, after a row that leaves
+       less than the fixed row size, on flush, and after IDLE_LIMIT idle
+       cycles.
+     - pages (partial page at a burst's end, exactly full page); idle
+   * - R6
+     - The compressor overlaps assembly of the same page. After a gap, the
+       extension compares the previous page's stale bytes and emits a
+       4,095-byte match.
+     - serious
+     - The row assembler publishes the committed and final lengths. A group
+       enters only with its window committed, compares stop at the final
+       length, and the extension waits for committed bytes.
+     - pages (input gap mid-page, last row over matching stale bytes)
+   * - R7
+     - The chain candidate needed three reads in series and always reached
+       select after its group was decided, so a chain-only page found
+       nothing.
+     - serious
+     - The head output drives the copy and chain addresses directly. The
+       chain candidate takes its lane's copy slot one cycle later when the
+       next group's lane has no head candidate. Select is in C7.
+     - pages (chain-only page, exact compressed length)
+   * - R8
+     - The kit's fakeram models OR each write into the array, so reads stay X
+       from an unknown start and March C- fails on a good netlist.
+     - serious
+     - We write models of all three macros with the LEF pin names and a plain
+       overwrite.
+     - mbist (March C- writes 0 over 1 in every word of every wrapper)
+   * - R9
+     - A 16-byte copy word holds only 16 - (c mod 16) bytes of a candidate c,
+       so with eight bytes compared, offsets 9 to 15 never extend.
+     - serious
+     - C5 compares up to the word end. The extension reads two consecutive
+       words from two copies for each side. S3 then narrowed when the
+       extension starts.
+     - pages (long matches at every word offset); workload (page_cycles)
+   * - R10
+     - Four lanes write the head banks in one cycle, but each bank has one
+       write port, and 90.6% of random groups put two lanes in one bank.
+     - serious
+     - In each bank the lowest lane is granted, with every lane on the same
+       row. The others get no candidate, are not inserted and leave a null
+       chain link. The model follows the same rule.
+     - pages (forced bank conflicts, exact compressed length)
+   * - R11
+     - After an extension the front end restarts unaligned, rereads its own
+       heads and rewrites chain words of positions already linked.
+     - minor
+     - Restart at group e / 4 with lower lanes masked. A register holds the
+       highest group inserted, and no write goes at or below it.
+     - pages (back-to-back long matches)
+   * - R12
+     - col_ready from a synchronously reset flip-flop lets a beat be accepted
+       at the first edge after rst_core_n falls.
+     - minor
+     - col_ready falls at A+2 from the second synchronizer stage, one cycle
+       before the logic enters reset at A+3 (S2).
+     - core_reset (col_valid high across the reset edge)
+   * - R13
+     - Soft blockages sat on the channels that hold the compare lanes, and
+       the head banks faced south, which their M4 pin edge cannot do.
+     - minor
+     - Lane channels of 12 to 15 um stay open. The head banks are a facing
+       pair in R0 and MY.
+     - CI floorplan check; layout picture in runs/
+   * - S1
+     - At power-up the AXI master's flip-flops may hold three responses
+       outstanding and AWVALID high. The fabric owes nothing, so a drain
+       never ends and the writer is dead. The same holds after a card reset.
+     - serious
+     - A cold reset input, rst_cold_n, clears the AXI master at once. The
+       drain is kept for rst_core_n alone.
+     - cold_reset
+   * - S2
+     - Only the release of reset was synchronized. An assertion 300 ps before
+       an edge reaches col_ready, gate enables and the drain control too late
+       or half-way.
+     - serious
+     - Both edges of every reset are synchronized. Logic uses only the
+       synchronized level, and col_ready falls one cycle ahead.
+     - core_reset (A+2 and A+3 rule, R+3 access); crossings at sign-off
+   * - S3
+     - A 4-byte match that ends at a word boundary started an extension that
+       found nothing, and about one slot in four restarted, so a random page
+       took about 1,500 cycles.
+     - serious
+     - The extension starts only when all COMPARE_BYTES bytes were fetched
+       and matched. A shorter fetched length is taken if it is at least 4.
+     - workload (page_cycles at most 1,400)
+   * - S4
+     - Zeroing strobes during the drain changes a W beat that is already
+       offered, which AXI forbids.
+     - serious
+     - An offered beat is held until accepted. Strobes are zeroed from the
+       next beat. An offered header beat is written and its page is valid.
+     - core_reset (header beat offered under back-pressure)
+   * - S5
+     - A flush while the last batches are still staged closes nothing, and
+       the host ends the query without those rows.
+     - serious
+     - A flush covers every batch accepted before it. A mark follows the last
+       such batch, and FLUSH_DONE is set when that page's header is
+       acknowledged.
+     - pages (flush with staged batches)
+   * - S6
+     - After a core reset the writer starts again at slot 0 with sequence 0,
+       and the old header in slot 0 passes as a new page.
+     - serious
+     - The host must clear every slot header before it sets ENABLE after a
+       core or cold reset. The interface note states it.
+     - core_reset (headers polled in memory across the reset)
+   * - A1
+     - A page-buffer write takes all four copies, so the candidates lost in
+       that cycle depend on the assembler's timing, and no model can predict
+       the compressed size.
+     - serious
+     - The whole compressor pipeline freezes in a write cycle (256 cycles a
+       page). The planned page time becomes about 1,300 cycles against 1,400.
+     - workload (page_cycles); pages (exact compressed lengths)
+   * - A2
+     - The window bytes that the hash and compares need also come from the
+       page buffer, and the plan gave them no read slot.
+     - serious
+     - Copy 3 reads the next window word in the C4 cycle of every group with
+       g mod 4 = 3, and that group's lane 3 loses its head candidate. The
+       model follows it.
+     - pages and random (exact compressed lengths)
+   * - A3
+     - With col_ready held low by ENABLE, the column port could accept
+       nothing after a core reset until the host wrote the registers, so the
+       first-cycle access could not be made.
+     - minor
+     - col_ready does not depend on ENABLE. ENABLE holds the AXI writes.
+     - core_reset (beat accepted at R+3)
