@@ -5,6 +5,8 @@ These are the signals between the units of ``plover_spw``. Every unit runs on
 its own gated copy of clk_core (``clk``) and takes the core domain's
 synchronized reset (``rst``, active high, synchronous). Valid and ready
 handshakes follow the AXI rule: a raised valid holds its payload until ready.
+Units with bank gates also take ``scan_en`` for the gates' test enable, and
+units that hold memory wrappers take the free clock ``clk_free`` for them.
 Every unit has a registered ``busy`` output that is high whenever it holds
 work, and u_clk_ctrl opens the unit's gate on ``busy``, on the valid of its
 upstream neighbour, on reset and while MBIST runs.
@@ -37,7 +39,11 @@ Column path
 
 u_col_in to u_transpose: ``in_valid``, ``in_ready``, ``in_data[127:0]``,
 ``in_null[15:0]``, ``in_tag[4:0]``, ``in_bytes[4:0]``, ``in_end_value``,
-``in_end_column``, ``in_end_batch``. u_col_in holds col_ready low while
+``in_end_column``, ``in_end_batch``. The flush request from u_regs enters
+u_col_in, because a batch whose last beat still waits in the skid buffer is
+covered by it. ``in_flush`` marks a beat that a flush follows, and
+``flush_fwd`` tells u_transpose that a flush follows every beat already passed
+on. u_col_in holds col_ready low while
 ``rst_early``, ``rst`` or ``mbist_running`` is high.
 
 u_transpose to u_row_asm, one 8-byte row word a cycle in row order:
