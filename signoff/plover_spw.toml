@@ -1,10 +1,13 @@
 include = "signoff/plover_spw.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/final/final"
+
 [files]
 synth = "build/synth/plover_spw.v"
-def = "build/final/final.def"
-gds = "build/final/final.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 [[mode]]
 name = "func"
@@ -39,3 +42,20 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cold_n", "rst_ring_n"]
+modes = ["func", "mbist"]
+reason = "asynchronous reset pins, each synchronized on both edges by a three-stage synchronizer on its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.rq_req", "u_regs.rq_ack", "u_clk_ctrl.u_core_sync.stage3_q"]
+reason = "four-phase request and acknowledge levels, and the core reset level seen by the ring node, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.rq_we", "u_ring.rq_addr", "u_ring.rq_wdata", "u_regs.rq_status", "u_regs.rq_rdata"]
+reason = "request and response words held stable while their synchronized request or acknowledge level is high"
