@@ -511,8 +511,14 @@ variable value 8 bytes longer (257 words) is dropped, a one-row batch with a
 value fewer is dropped, a batch sent in tag order 0, 2, 1, 3 is dropped, and
 a normal batch follows. Under a single 8-byte column, 252 rows (256 words) are
 accepted and 253 rows dropped, and under 32 1-byte columns 56 rows (256 words)
-are accepted. Every dropped batch adds one to DROPPED (six in all). Pages
-close by flush at the end of each schema.
+are accepted. Every dropped batch adds one to DROPPED (six in all).
+
+Two accepted batches then carry nulls at random, about half the values. Under
+three variable columns and a 1-byte column, 256 rows of mostly null or empty
+values keep 208 words of null flags and lengths at the top of the bank, so the
+last two columns find theirs in the lower half. Under a 1-, a 2-, a 4- and an
+8-byte column, 128 rows fill 248 words. Pages close by flush at the end of
+each schema.
 """, compare_bytes, seed=505)
     rng = case.random
 
@@ -575,11 +581,42 @@ close by flush at the end of each schema.
     case.batch([fixed_column([rng.randrange(4) for _ in range(56)], 1)
                 for _ in range(32)], group="56 rows of 32 columns")
     case.flush()
+
+    # nulls, and null and length words below the middle of the bank
+    deep = Schema([VARIABLE, VARIABLE, VARIABLE, 1])
+    case.change_schema(deep)
+    rows = 256
+    columns = [sparse_var_column(rng, rows, 5) for _ in range(3)]
+    columns.append(null_column(rng, [rng.getrandbits(8) for _ in range(rows)], 1))
+    words = model.bank_words(deep, columns)
+    if words > model.BANK_WORDS:
+        raise AssertionError("limits: deep batch needs %d words" % words)
+    case.batch(columns, group="deep null and length words")
+    case.flush()
+
+    widths = [1, 2, 4, 8]
+    case.change_schema(Schema(widths))
+    case.batch([null_column(rng, [rng.getrandbits(8 * width) for _ in range(128)], width)
+                for width in widths], group="fixed nulls")
+    case.flush()
     case.end()
 
     if case.writer.dropped != 6:
         raise AssertionError("limits: %d drops" % case.writer.dropped)
     return case
+
+
+def null_column(rng, values, width):
+    # a null value still carries its bytes
+    return [(rng.random() < 0.5, value.to_bytes(width, "little")) for value in values]
+
+
+def sparse_var_column(rng, rows, filled):
+    # null or empty values, with a few short ones that take a word each
+    values = [(True, b"") if rng.random() < 0.5 else (False, b"") for _ in range(rows)]
+    for index in rng.sample(range(rows), filled):
+        values[index] = (False, random_bytes(rng, rng.randint(1, 8)))
+    return values
 
 
 def ceil_words(count):
@@ -709,6 +746,11 @@ length. The scenes follow in this order (see Page groups below):
 - bank conflicts: byte patterns that send every lane of a group to head bank
   0 (bank = b0[1:0] ^ b1[4:3] ^ b2[7:6] held at 0), once with repeated runs and
   once with an alphabet of four byte values.
+- slow rows: 40-byte rows arrive one a batch, 150 cycles apart. The second row
+  repeats the first, so its match runs into bytes that are not yet committed
+  and the extension waits for the third row. Every later row differs. The
+  page is flushed after 2,500 quiet cycles, when the compressor should be left
+  with its last window only.
 """, compare_bytes, seed=606)
     rng = case.random
     schema = Schema([VARIABLE])
@@ -800,6 +842,17 @@ length. The scenes follow in this order (see Page groups below):
         row_batches(case, data, 975, "bank conflicts")
         if case.writer.page_open:
             case.flush()
+
+    # slow rows
+    case.release()
+    first = random_bytes(rng, 40)
+    for index in range(40):
+        value = first if index < 2 else random_bytes(rng, 40)
+        case.batch(single_var_batch([value]), gap=150 if index else 0, group="slow rows")
+    case.wait(2500)
+    case.flush()
+    if case.pages[-1].stats.extensions == 0:
+        raise AssertionError("pages: slow rows start no extension")
     case.end()
     return case
 

@@ -29,12 +29,19 @@ module plover_spw_tb;
 
   localparam int MAX_COMMANDS = 1 << 17;
 
+  // A flush that finds the stream quiet for QUIET_CYCLES, with every earlier
+  // page written, leaves only the open page's last window to compress. Its
+  // header must follow within FLUSH_TAIL_CYCLES of the write.
+  localparam int QUIET_CYCLES      = 2000;
+  localparam int FLUSH_TAIL_CYCLES = 300;
+
   // CLOCKS AND RESETS
   logic clk_core;
   logic clk_ring;
   logic rst_core_n;
   logic rst_cold_n;
   logic rst_ring_n;
+  logic scan_mode;
   real  core_period;
   real  ring_period;
 
@@ -118,7 +125,7 @@ module plover_spw_tb;
     .ring_out_sop   (ring_out_sop),
     .ring_out_data  (ring_out_data),
     .scan_en        (1'b0),
-    .scan_mode      (1'b0),
+    .scan_mode      (scan_mode),
     .scan_in        (16'h0000),
     .scan_out       (scan_out)
   );
@@ -210,8 +217,11 @@ module plover_spw_tb;
   bit        host_quiet;
   bit        ring_hold;
   int        consumer_sent;
+  int        case_consumer;
   bit        flush_pending;
   int        flush_count;
+  int        flush_headers;
+  bit        flush_alone;
   int        mark_rows;
   int        measure_first;
   int        measure_last;
@@ -243,6 +253,7 @@ module plover_spw_tb;
     rst_core_n = 0;
     rst_cold_n = 0;
     rst_ring_n = 0;
+    scan_mode = 0;
     ring_id = 6'h15;
     core_edges = 0;
     loaded_case = "";
@@ -255,8 +266,11 @@ module plover_spw_tb;
     host_quiet = 1;
     ring_hold = 0;
     consumer_sent = 0;
+    case_consumer = 0;
     flush_pending = 0;
     flush_count = 0;
+    flush_headers = 0;
+    flush_alone = 0;
     mark_rows = 0;
     measure_first = 0;
     measure_last = 0;
@@ -419,7 +433,9 @@ module plover_spw_tb;
     u_axi.forget_marks();
     u_col.forget_batch();
     consumer_sent = 0;
+    case_consumer = 0;
     flush_pending = 0;
+    flush_headers = 0;
     measure_pending = 0;
     ring_hold = 0;
   endtask
@@ -456,6 +472,9 @@ module plover_spw_tb;
         end
         if (flush_pending && started == flush_count && !host_quiet && !status[3])
           fail("STATUS.FLUSH_DONE not set after a flush");
+        if (started == flush_count && status[3] && flush_alone && u_axi.headers_acked < flush_headers)
+          fail($sformatf("STATUS.FLUSH_DONE set with %0d of the %0d headers up to the flushed page answered",
+                         u_axi.headers_acked, flush_headers));
         if (started == flush_count) flush_pending = 0;
       end
     end
@@ -477,6 +496,10 @@ module plover_spw_tb;
   // CASE COMMANDS
   task automatic regwrite_command(bit [7:0] addr, bit [31:0] data);
     bit locked;
+    bit quiet_flush;
+    bit alone;
+    int pages;
+    longint issued;
     locked = addr >= REG_SCHEMA && addr <= REG_SLOTS;
     if (locked && enable_view) begin
       error_must[4] = 1;
@@ -495,7 +518,10 @@ module plover_spw_tb;
             for (int i = 0; i < 8; i++) u_col.coltype[(addr - REG_COLTYPE0) * 8 + i] = data[4 * i +: 4];
       endcase
     end
-    if (addr == REG_CONSUMER) auto_consumer = 0;
+    if (addr == REG_CONSUMER) begin
+      auto_consumer = 0;
+      case_consumer = int'(data[15:0]);
+    end
     if (addr == REG_CTRL && data[0] && !enable_view) begin
       u_check.base = view_base();
       u_check.slots = view_slots();
@@ -504,11 +530,54 @@ module plover_spw_tb;
       u_axi_mon.writer_may_start = 1;
     end
     if (addr == REG_CTRL) enable_view = data[0];
+    // An earlier flush still in flight may set FLUSH_DONE after this write
+    // clears it, so the page is checked only when every earlier flushed page
+    // has its response.
+    quiet_flush = 0;
+    alone = 0;
+    pages = 0;
+    if (addr == REG_CTRL && data[1]) begin
+      alone = u_axi.headers_acked >= flush_headers;
+      pages = u_check.pages_holding(u_col.rows_kept);
+      quiet_flush = flush_finds_quiet(pages);
+    end
+    issued = core_edges;
     reg_write(addr, data, 1);
     if (addr == REG_CTRL && data[1]) begin
       flush_count++;
       flush_pending = 1;
+      flush_alone = alone;
+      flush_headers = pages;
+      if (quiet_flush) begin
+        int page;
+        page = u_check.start_page + pages - 1;
+        fork
+          watch_flush_tail(page, issued);
+        join_none
+      end
     end
+  endtask
+
+  function automatic bit flush_finds_quiet(int pages);
+    longint last_header;
+    int consumer;
+    if (!enable_view || pages == 0 || u_check.next_page - u_check.start_page != pages - 1) return 0;
+    last_header = u_check.header_edges.size() > 0 ? u_check.header_edges[$] : 0;
+    consumer = auto_consumer ? consumer_sent : case_consumer;
+    return core_edges - u_col.last_accept_edge >= QUIET_CYCLES && core_edges - last_header >= QUIET_CYCLES
+           && pages - 1 - consumer < view_slots();
+  endfunction
+
+  task automatic watch_flush_tail(int page, longint written);
+    while (u_check.next_page <= page && core_edges - written <= FLUSH_TAIL_CYCLES && !abort_case)
+      @(negedge clk_core);
+    if (abort_case) return;
+    if (u_check.next_page <= page)
+      fail($sformatf("page %0d flushed after a quiet stream has no header %0d cycles after the write",
+                     page, FLUSH_TAIL_CYCLES));
+    else
+      $display("page %0d flushed after a quiet stream: header %0d cycles after the write",
+               page, u_check.header_edges[$] - written);
   endtask
 
   task automatic wait_headers(int count);
@@ -986,6 +1055,71 @@ module plover_spw_tb;
     error_may = 0;
     run_case("reset_traffic", 1);
     case_end_checks();
+    scan_mode_resets();
+  endtask
+
+  // With scan_mode set the reset pins bypass the synchronizers, so a reset
+  // acts from the first edge A and ends at the first edge R. The mode is
+  // changed only while all three resets are held.
+  task automatic scan_mode_resets();
+    hold_ring();
+    @(negedge clk_core);
+    rst_core_n = 0;
+    rst_cold_n = 0;
+    @(negedge clk_ring);
+    rst_ring_n = 0;
+    ring_cycles(4);
+    scan_mode = 1;
+    u_axi_mon.reset_edges = 1;
+    ring_cycles(16);
+
+    // RELEASE AND TRAFFIC
+    @(negedge clk_core);
+    rst_core_n = 1;
+    rst_cold_n = 1;
+    @(negedge clk_ring);
+    rst_ring_n = 1;
+    ring_cycles(8);
+    core_cycles(200);
+    host_restart();
+    u_col.clear_prediction();
+    error_must = 0;
+    error_may = 0;
+    run_case("reset_traffic", 1);
+    case_end_checks();
+
+    // CORE RESET
+    hold_ring();
+    @(negedge clk_core);
+    rst_core_n = 0;
+    core_cycles(20);
+    begin
+      bit [1:0] status;
+      bit [31:0] data;
+      u_ring.access(0, REG_ID, 0, status, data);
+      if (status != 2'd2)
+        fail($sformatf("register read in a core reset under scan_mode answered with status %0d", status));
+    end
+
+    // BACK TO FUNCTIONAL MODE
+    rst_cold_n = 0;
+    @(negedge clk_ring);
+    rst_ring_n = 0;
+    ring_cycles(4);
+    scan_mode = 0;
+    u_axi_mon.reset_edges = 3;
+    ring_cycles(16);
+    @(negedge clk_core);
+    rst_core_n = 1;
+    rst_cold_n = 1;
+    @(negedge clk_ring);
+    rst_ring_n = 1;
+    ring_cycles(8);
+    core_cycles(200);
+    host_restart();
+    u_col.clear_prediction();
+    reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
+    reg_expect(REG_STATUS, 32'h0, 32'hFFFF_FFFF);
   endtask
 
   task automatic test_core_reset();

@@ -34,6 +34,7 @@ module spw_tb_axi_monitor (
   bit writer_may_start;   // set by the host just before it writes ENABLE
   int drain_t;            // slowest handshake the fabric promises during a drain
   bit expect_ready_r3;
+  int reset_edges;        // edges from A or R to the logic's reset: 3, or 1 with scan_mode
 
   // STATE
   longint  edge_count;
@@ -62,6 +63,7 @@ module spw_tb_axi_monitor (
     writer_may_start = 0;
     drain_t = 0;
     expect_ready_r3 = 1;
+    reset_edges = 3;
     edge_count = 0;
     core_a = -100;
     core_r = -100;
@@ -137,17 +139,17 @@ module spw_tb_axi_monitor (
         writer_may_start = 0;
 
       // COLUMN READY AROUND A RESET
-      if ((core_low || edge_count <= core_r + 2) && edge_count >= core_a + 3 && col_ready)
-        fail("col_ready high between A+3 and R+2 of a core reset");
-      if ((cold_low || edge_count <= cold_r + 2) && edge_count >= cold_a + 3 && col_ready)
-        fail("col_ready high between A+3 and R+2 of a cold reset");
-      if (expect_ready_r3 && (edge_count == core_r + 3 || edge_count == cold_r + 3)
+      if ((core_low || edge_count < core_r + reset_edges) && edge_count >= core_a + reset_edges && col_ready)
+        fail($sformatf("col_ready high between A+%0d and R+%0d of a core reset", reset_edges, reset_edges - 1));
+      if ((cold_low || edge_count < cold_r + reset_edges) && edge_count >= cold_a + reset_edges && col_ready)
+        fail($sformatf("col_ready high between A+%0d and R+%0d of a cold reset", reset_edges, reset_edges - 1));
+      if (expect_ready_r3 && (edge_count == core_r + reset_edges || edge_count == cold_r + reset_edges)
           && rst_core_n && rst_cold_n && !col_ready)
-        fail("col_ready low at R+3, the first beat after a reset is refused");
+        fail($sformatf("col_ready low at R+%0d, the first beat after a reset is refused", reset_edges));
 
       // COLD RESET STOPS THE MASTER AT ONCE
-      if (cold_low && edge_count >= cold_a + 4 && (awvalid || wvalid))
-        fail("AWVALID or WVALID high from A+3 of a cold reset");
+      if (cold_low && edge_count > cold_a + reset_edges && (awvalid || wvalid))
+        fail($sformatf("AWVALID or WVALID high from A+%0d of a cold reset", reset_edges));
 
       // HELD PAYLOADS
       if (!cold_window()) begin

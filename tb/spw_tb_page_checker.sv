@@ -16,6 +16,7 @@ module spw_tb_page_checker (
   bit              host_poll;
 
   // STATE
+  int      start_page;
   int      next_page;
   int      end_page;
   longint  seq;
@@ -32,6 +33,7 @@ module spw_tb_page_checker (
     base = 0;
     slots = 1;
     host_poll = 0;
+    start_page = 0;
     next_page = 0;
     end_page = 0;
     seq = 0;
@@ -99,6 +101,7 @@ module spw_tb_page_checker (
 
   // Sequence numbers and slot indices start again at 0 after a core or cold reset.
   function automatic void restart(int first_page, int last_page);
+    start_page = first_page;
     next_page = first_page;
     end_page = last_page;
     seq = 0;
@@ -114,6 +117,18 @@ module spw_tb_page_checker (
       if (row < first) return page;
     end
     return records.size();
+  endfunction
+
+  // Pages since the restart that hold the first rows of the stream.
+  function automatic int pages_holding(int rows);
+    int first;
+    if (rows <= 0) return 0;
+    first = 0;
+    for (int page = start_page; page < records.size(); page++) begin
+      first += int'(expect_lines[records[page]][15:0]);
+      if (rows <= first) return page - start_page + 1;
+    end
+    return records.size() - start_page;
   endfunction
 
   function automatic bit [7:0] expected_byte(int page, int index);
