@@ -1,11 +1,8 @@
-source /opt/signoff/sdc.tcl
-
 # RESETS
-# In scan mode the tester drives the reset pins in step with the shift clock, so they are
-# ordinary inputs here.
-set outside [at_mean_arrival clk_core]
-set_input_delay {*}$outside -max 5000 [get_ports {rst_core_n rst_cold_n}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_core_n rst_cold_n}]
-set outside [at_mean_arrival clk_ring]
-set_input_delay {*}$outside -max 5000 [get_ports rst_ring_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_ring_n]
+# The tester holds every reset pin high while it shifts, because the bypass in scan mode would
+# otherwise hand a reset straight to the flip-flops between shift edges.
+set_case_analysis 1 [get_ports rst_core_n]
+# Held high during shift, as for the core reset.
+set_case_analysis 1 [get_ports rst_cold_n]
+# Held high during shift, as for the core reset.
+set_case_analysis 1 [get_ports rst_ring_n]
