@@ -13,6 +13,15 @@ PNR_CHECKS_pdn = clocked timed power_grid
 PNR_CHECKS_place = placement power_grid clocked timed
 PNR_CHECKS_cts = placement power_grid clocked timed
 PNR_CHECKS_route = placement power_grid clocked timed routed route_violations
+PNR_CHECKS_eco = placement power_grid clocked timed routed route_violations
+
+# The fast RVT SIMPLE library has a non-unate arc on XOR2 and XNOR2 that the slow one lacks. The timer
+# links the slow cell and passes that arc by (STA-1122), which stages with both corners allow. The
+# run's closing checks name no corner and take the slow one (STA-1556).
+PNR_ALLOW_cts = STA-1122:SIMPLE_RVT_FF_nldm_250407 STA-1556
+PNR_ALLOW_route = $(PNR_ALLOW_cts)
+PNR_ALLOW_eco = $(PNR_ALLOW_cts)
+export FLOW_KNOWN_WARNINGS = STA-1122
 
 # SIMULATION (poppy)
 SIMULATOR_VERSION := $(shell poppy --version 2>/dev/null)
@@ -30,7 +39,7 @@ TOOL_VERSIONS = $(SYNTHESIS_VERSION) $(LAYOUT_VERSION) $(SIMULATOR_VERSION) $(EQ
 # $(1) stage, $(2) output folder, $(3) further environment
 define layout_stage
 	@echo "layout: $(1)"
-	@$(3) FLOW_OUT=$(2) PNR_SCRIPT=flow/$(1).tcl PNR_CHECKS='$(PNR_CHECKS_$(1))' $(LAYOUT) > $(2)/$(1).log 2>&1 \
+	@$(3) FLOW_OUT=$(2) PNR_SCRIPT=flow/$(1).tcl PNR_CHECKS='$(PNR_CHECKS_$(1))' PNR_ALLOW='$(PNR_ALLOW_$(1))' $(LAYOUT) > $(2)/$(1).log 2>&1 \
 	  || { tail -n 30 $(2)/$(1).log; exit 1; }
 endef
 
