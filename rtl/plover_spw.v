@@ -79,6 +79,10 @@ module plover_spw #(
   wire lz_busy;
   wire pk_busy;
   wire ax_busy;
+  wire ra_active;
+  wire lz_active;
+  wire pk_active;
+  wire ax_active;
   wire rg_busy;
   wire mb_busy;
 
@@ -120,6 +124,7 @@ module plover_spw #(
   wire         pg_release;
   wire         pg_closed;
   wire         flush_mark;
+  wire         idle_wake;
 
   // DECISIONS, SEQUENCES AND DESCRIPTORS
   wire         dec_valid;
@@ -195,10 +200,10 @@ module plover_spw #(
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
     .tp_busy        (tp_busy),
-    .ra_busy        (ra_busy),
-    .lz_busy        (lz_busy),
-    .pk_busy        (pk_busy),
-    .ax_busy        (ax_busy),
+    .ra_active      (ra_active),
+    .lz_active      (lz_active),
+    .pk_active      (pk_active),
+    .ax_active      (ax_active),
     .rg_busy        (rg_busy),
     .mb_busy        (mb_busy),
     .mbist_running  (mbist_running),
@@ -214,13 +219,22 @@ module plover_spw #(
     .pg_closed      (pg_closed),
     .flush_mark     (flush_mark),
     .pg_release     (pg_release),
+    .idle_wake      (idle_wake),
     .dec_valid      (dec_valid),
+    .dec_ready      (dec_ready),
     .st_valid       (st_valid),
+    .st_ready       (st_ready),
     .pd_valid       (pd_valid),
+    .pd_ready       (pd_ready),
     .flush_done_set (flush_done_set),
     .err_axi        (err_axi),
     .mbist_start    (mbist_start),
     .hclear         (hclear),
+    .axi_awvalid    (axi_awvalid),
+    .axi_awready    (axi_awready),
+    .axi_wvalid     (axi_wvalid),
+    .axi_wready     (axi_wready),
+    .axi_bvalid     (axi_bvalid),
     .rst            (rst),
     .rst_early      (rst_early),
     .cold           (cold),
@@ -239,6 +253,7 @@ module plover_spw #(
     .rst            (rst),
     .rst_early      (rst_early),
     .mbist_running  (mbist_running),
+    .scan_en        (scan_en),
     .flush_req      (flush_req),
     .col_valid      (col_valid),
     .col_ready      (col_ready),
@@ -305,7 +320,9 @@ module plover_spw #(
 
   spw_row_asm u_row_asm (
     .clk            (clk_ra),
+    .clk_free       (clk_core),
     .rst            (rst),
+    .scan_en        (scan_en),
     .rw_valid       (rw_valid),
     .rw_ready       (rw_ready),
     .rw_data        (rw_data),
@@ -328,7 +345,9 @@ module plover_spw #(
     .pg_release     (pg_release),
     .pg_closed      (pg_closed),
     .flush_mark     (flush_mark),
-    .busy           (ra_busy)
+    .idle_wake      (idle_wake),
+    .busy           (ra_busy),
+    .active         (ra_active)
   );
 
   spw_lz #(
@@ -363,7 +382,8 @@ module plover_spw #(
     .mb_cmp        (mb_cmp),
     .mb_ebit       (mb_ebit),
     .mb_fail       (lz_mb_fail),
-    .busy          (lz_busy)
+    .busy          (lz_busy),
+    .active        (lz_active)
   );
 
   spw_pack u_pack (
@@ -392,7 +412,8 @@ module plover_spw #(
     .pd_ulen       (pd_ulen),
     .pd_clen       (pd_clen),
     .pd_flags      (pd_flags),
-    .busy          (pk_busy)
+    .busy          (pk_busy),
+    .active        (pk_active)
   );
 
   spw_axi_wr u_axi_wr (
@@ -441,7 +462,8 @@ module plover_spw #(
     .st_ring_full   (st_ring_full),
     .flush_done_set (flush_done_set),
     .err_axi        (err_axi),
-    .busy           (ax_busy)
+    .busy           (ax_busy),
+    .active         (ax_active)
   );
 
   spw_regs u_regs (

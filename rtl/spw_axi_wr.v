@@ -59,7 +59,8 @@ module spw_axi_wr (
   output reg          st_ring_full,
   output reg          flush_done_set,
   output reg          err_axi,
-  output reg          busy
+  output reg          busy,
+  output reg          active
 );
 
   localparam [1:0] PHASE_IDLE   = 2'd0;
@@ -122,7 +123,8 @@ module spw_axi_wr (
   wire       aw_load     = data_issue | head_issue;
   wire [2:0] burst_last  = assign_ptr_q[2:0] + burst_beats[2:0] - 3'd1;
 
-  wire page_start = (phase_q == PHASE_IDLE) & ~halt & cfg_enable & ~ring_full_q & (cur_count_q != 4'd0);
+  wire page_start_wait = (phase_q == PHASE_IDLE) & (cur_count_q != 4'd0);
+  wire page_start      = page_start_wait & ~halt & cfg_enable & ~ring_full_q;
 
   // CHANNEL IDLE
   wire beat_ready = (rd_ptr_q != open_ptr_q);
@@ -377,10 +379,22 @@ module spw_axi_wr (
     end
   end
 
-  // BUSY
-  // A cold reset keeps the clock running one edge past its end, so that BREADY rises.
+  // BUSY AND ACTIVE
+  // Busy feeds STATUS.BUSY. Active opens the unit gate and is low while the
+  // unit only waits: for beats or the descriptor from u_pack, for AWREADY,
+  // WREADY or a response, or for headers still owed to closed pages. Those
+  // events open the gate by themselves. A page that is ready to start but held
+  // by ENABLE or a full ring keeps the clock, since register writes do not wake
+  // the unit. A cold reset keeps active high one edge past its end, so that
+  // BREADY rises.
+  wire moving  = aw_load | aw_take | w_load | (w_valid_q & axi_wready) | b_fire_q | axi_bvalid
+               | st_take | pd_take | pg_closed | flush_mark;
+  wire pending = page_start_wait | st_ring_full | flush_done_set | (flush_wait_q & (flush_left_q == 4'd0));
+  wire waiting = ~halt & ~cold & bready_q & ~moving & ~pending;
+
   always @(posedge clk) begin
     busy    <= (phase_q != PHASE_IDLE) | (wr_ptr_q != rd_ptr_q) | ~chan_idle | header_valid_q | header_resp_q | flush_wait_q | (open_pages_q != 4'd0) | drain_q | st_take | pd_take | cold;
+    active  <= ~waiting;
   end
 
   // OUTPUTS

@@ -10,10 +10,10 @@ module spw_clk_ctrl (
 
   // Unit work state
   input  wire tp_busy,
-  input  wire ra_busy,
-  input  wire lz_busy,
-  input  wire pk_busy,
-  input  wire ax_busy,
+  input  wire ra_active,
+  input  wire lz_active,
+  input  wire pk_active,
+  input  wire ax_active,
   input  wire rg_busy,
   input  wire mb_busy,
   input  wire mbist_running,
@@ -31,13 +31,24 @@ module spw_clk_ctrl (
   input  wire pg_closed,
   input  wire flush_mark,
   input  wire pg_release,
+  input  wire idle_wake,
   input  wire dec_valid,
+  input  wire dec_ready,
   input  wire st_valid,
+  input  wire st_ready,
   input  wire pd_valid,
+  input  wire pd_ready,
   input  wire flush_done_set,
   input  wire err_axi,
   input  wire mbist_start,
   input  wire hclear,
+
+  // AXI handshakes that end a wait of u_axi_wr
+  input  wire axi_awvalid,
+  input  wire axi_awready,
+  input  wire axi_wvalid,
+  input  wire axi_wready,
+  input  wire axi_bvalid,
 
   output wire rst,
   output wire rst_early,
@@ -82,15 +93,22 @@ module spw_clk_ctrl (
   );
 
   // GATE ENABLES
-  // A unit also wakes on its own output pulses, so that a pulse raised in the
-  // cycle in which its busy falls is still cleared at the next edge.
+  // The active level of u_row_asm, u_lz, u_pack and u_axi_wr is low while
+  // the unit only waits, so each of their gates also opens on every event that
+  // ends such a wait. A unit also wakes on its own output
+  // pulses, so that a pulse raised in the cycle in which its busy falls is
+  // still cleared at the next edge.
   wire force_open = rst | mbist_running;
+  wire dec_take   = dec_valid & dec_ready;
+  wire st_take    = st_valid & st_ready;
+  wire pd_take    = pd_valid & pd_ready;
+  wire axi_event  = (axi_awvalid & axi_awready) | (axi_wvalid & axi_wready) | axi_bvalid;
 
   wire tp_enable = tp_busy | in_valid | flush_fwd | flush_empty | err_batch | err_column | drop | force_open;
-  wire ra_enable = ra_busy | rw_valid | flush_empty | pg_release | pb_wr_valid | pg_closed | flush_mark | force_open;
-  wire lz_enable = lz_busy | pb_wr_valid | pg_final | pg_release | hclear | force_open;
-  wire pk_enable = pk_busy | dec_valid | force_open;
-  wire ax_enable = ax_busy | st_valid | pd_valid | pg_closed | flush_mark | flush_done_set | err_axi | force_open;
+  wire ra_enable = ra_active | rw_valid | flush_empty | pg_release | idle_wake | pb_wr_valid | pg_closed | flush_mark | force_open;
+  wire lz_enable = lz_active | pb_wr_valid | pg_final | dec_take | hclear | force_open;
+  wire pk_enable = pk_active | dec_take | st_take | pd_take | force_open;
+  wire ax_enable = ax_active | st_take | pd_take | axi_event | pg_closed | flush_mark | flush_done_set | err_axi | force_open;
   wire rg_enable = rg_busy | err_batch | err_column | drop | err_axi | flush_done_set | mbist_start | force_open;
   wire mb_enable = mb_busy | mbist_start | hclear | force_open;
 

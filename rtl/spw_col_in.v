@@ -4,6 +4,7 @@ module spw_col_in (
   input  wire         rst,
   input  wire         rst_early,
   input  wire         mbist_running,
+  input  wire         scan_en,
   input  wire         flush_req,
 
   // Column port
@@ -68,15 +69,32 @@ module spw_col_in (
   end
 
   // DATA ENTRIES
-  wire sel_port = b_load & ~a_valid;
-  wire sel_skid = b_load & a_valid;
+  // Each entry has its own gate, opened only in a cycle in which a beat enters it.
+  wire a_enable = (col_valid & into_a) | rst;
+  wire b_enable = (col_valid & into_b) | a_to_b | rst;
+  wire a_clk;
+  wire b_clk;
 
-  always @(posedge clk) begin
-    if (ready_q)
-      a_beat <= col_beat;
-    b_beat <= ({BEAT_BITS{sel_port}} & col_beat)
-            | ({BEAT_BITS{sel_skid}} & a_beat)
-            | ({BEAT_BITS{~b_load}} & b_beat);
+  spw_clock_gate u_cg_a (
+    .clk     (clk),
+    .en      (a_enable),
+    .test_en (scan_en),
+    .gclk    (a_clk)
+  );
+
+  spw_clock_gate u_cg_b (
+    .clk     (clk),
+    .en      (b_enable),
+    .test_en (scan_en),
+    .gclk    (b_clk)
+  );
+
+  always @(posedge a_clk) begin
+    a_beat <= col_beat;
+  end
+
+  always @(posedge b_clk) begin
+    b_beat <= a_valid ? a_beat : col_beat;
   end
 
   // FLUSH MARKS

@@ -37,7 +37,8 @@ module spw_lz #(
   input  wire         mb_ebit,
   output wire [11:0]  mb_fail,
 
-  output wire         busy
+  output wire         busy,
+  output wire         active
 );
 
   localparam CB = COMPARE_BYTES;
@@ -71,6 +72,7 @@ module spw_lz #(
   reg  [3:0]  copy_read_q;
   reg         dec_valid_q;
   reg         busy_q;
+  reg         active_q;
 
   wire        abort = rst | hclear;
 
@@ -827,14 +829,38 @@ module spw_lz #(
     end
   end
 
+  // BUSY AND ACTIVE
+  // Active is low while the unit only waits: for a page, for the committed
+  // length to cover the next window or extension step, or for u_pack to take a
+  // decision. An extension step is followed until its read data has been
+  // compared, two cycles after the read.
+  reg  [1:0] ext_reads;
+
   always @(posedge clk) begin
-    if (rst)
-      busy_q <= 1'b1;
+    if (abort)
+      ext_reads <= 2'b00;
     else
-      busy_q <= (state != ST_IDLE) || hclear || pb_wr_valid || pg_final || (pg_commit != 13'd0);
+      ext_reads <= {ext_reads[0], ext_issue};
+  end
+
+  wire ext_quiet = !ext_active || ((state == ST_EXT) && !ext_read && (ext_reads == 2'b00) && !ext_done);
+  wire run_wait  = (state == ST_RUN) && !fill_q && !adv && !end_load;
+  wire idle_wait = (state == ST_IDLE) && !pg_final && (pg_commit == 13'd0);
+  wire waiting   = !pb_wr_valid && !dec_taken && !win_read_q && (copy_read_q == 4'd0) && ext_quiet
+                && (idle_wait || run_wait || (state == ST_EXT) || (state == ST_END));
+
+  always @(posedge clk) begin
+    if (rst) begin
+      busy_q   <= 1'b1;
+      active_q <= 1'b1;
+    end else begin
+      busy_q   <= (state != ST_IDLE) || hclear || pb_wr_valid || pg_final || (pg_commit != 13'd0);
+      active_q <= hclear || !waiting;
+    end
   end
 
   assign busy        = busy_q;
+  assign active      = active_q;
   assign hclear_busy = (state == ST_CLEAR);
 
   // MEMORY REQUESTS

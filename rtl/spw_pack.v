@@ -32,7 +32,8 @@ module spw_pack (
   output wire [12:0]  pd_clen,
   output wire [2:0]   pd_flags,
 
-  output reg          busy
+  output reg          busy,
+  output reg          active
 );
 
   wire         lit_wr_en;
@@ -49,6 +50,7 @@ module spw_pack (
   wire         last_beat_done;
   wire         intake_holding;
   wire         emit_holding;
+  wire         emit_moving;
 
   spw_pack_intake u_intake (
     .clk            (clk),
@@ -121,16 +123,25 @@ module spw_pack (
     .st_bytes       (st_bytes),
     .st_last        (st_last),
     .last_beat_done (last_beat_done),
-    .holding        (emit_holding)
+    .holding        (emit_holding),
+    .moving         (emit_moving)
   );
 
-  // BUSY
+  // BUSY AND ACTIVE
   // A decision taken this cycle is work in the next one even if nothing holds it yet.
+  // Active is low while the unit only waits: for a decision, or for u_axi_wr to
+  // take a beat or the descriptor. Partial literals and a part-filled beat are
+  // held without a clock until the next decision arrives.
+  wire waiting = ~(dec_valid & dec_ready) & ~(st_valid & st_ready) & ~(pd_valid & pd_ready)
+               & ~emit_moving;
+
   always @(posedge clk) begin
     if (rst) begin
-      busy <= 1'b0;
+      busy   <= 1'b0;
+      active <= 1'b0;
     end else begin
-      busy <= intake_holding | emit_holding | (seq_count != 4'd0) | (dec_valid & dec_ready);
+      busy   <= intake_holding | emit_holding | (seq_count != 4'd0) | (dec_valid & dec_ready);
+      active <= ~waiting;
     end
   end
 

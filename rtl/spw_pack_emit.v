@@ -22,7 +22,8 @@ module spw_pack_emit (
   output reg          st_last,
   output wire         last_beat_done,
 
-  output wire         holding
+  output wire         holding,
+  output wire         moving      // a command is planned or issued in this cycle
 );
 
   // POINTER ARITHMETIC
@@ -303,5 +304,6 @@ module spw_pack_emit (
   assign lit_rd_ptr     = cmd_read_ptr;
   assign lit_read       = emit_go ? cmd_lits : 5'd0;
   assign holding        = cmd_valid_q | (fill_q != 4'd0) | acc_full_q | tail_q | st_valid_q;
+  assign moving         = plan_go | emit_go;
 
 endmodule

@@ -1,7 +1,9 @@
 // Packs row words into pages and writes them to the page buffer.
 module spw_row_asm (
   input  wire         clk,
+  input  wire         clk_free,
   input  wire         rst,
+  input  wire         scan_en,
 
   // Row words
   input  wire         rw_valid,
@@ -31,7 +33,9 @@ module spw_row_asm (
   input  wire         pg_release,
   output reg          pg_closed,
   output reg          flush_mark,
-  output reg          busy
+  output wire         idle_wake,    // the idle timer closes the page in this cycle
+  output reg          busy,
+  output reg          active
 );
 
   localparam [12:0] PAGE_BYTES = 13'd4096;
@@ -83,7 +87,6 @@ module spw_row_asm (
       mid_row    <= 1'b0;
       closing    <= 1'b0;
       pg_final   <= 1'b0;
-      idle_count <= 16'd0;
     end else begin
       if (pg_final & pg_release) begin
         space <= PAGE_BYTES;
@@ -105,13 +108,30 @@ module spw_row_asm (
         pg_final <= 1'b1;
       else if (pg_release)
         pg_final <= 1'b0;
-
-      if (idle_now)
-        idle_count <= idle_count + 16'd1;
-      else
-        idle_count <= 16'd0;
     end
   end
+
+  // IDLE TIMER
+  // The timer counts on the free clock behind its own gate, so an open page
+  // that waits for rows does not hold the unit clock.
+  wire idle_enable = idle_now | (idle_count != 16'd0) | rst;
+  wire idle_clk;
+
+  spw_clock_gate u_cg_idle (
+    .clk     (clk_free),
+    .en      (idle_enable),
+    .test_en (scan_en),
+    .gclk    (idle_clk)
+  );
+
+  always @(posedge idle_clk) begin
+    if (rst | ~idle_now)
+      idle_count <= 16'd0;
+    else
+      idle_count <= idle_count + 16'd1;
+  end
+
+  assign idle_wake = idle_due;
 
   // FINAL PAGE VALUES
   always @(posedge clk) begin
@@ -165,21 +185,28 @@ module spw_row_asm (
 
   assign pb_wr_data = {hi, lo};
 
-  // PULSES
+  // PULSES AND BUSY
   // A flush mark goes out one cycle after pg_closed of the page it closes, and
   // never ahead of the pg_closed of a page already closing.
+  // Active is low while the unit only waits: for rows, for the pair of a held
+  // word, for the idle timer or for pg_release. Every event that ends such a
+  // wait opens the unit gate by itself.
+  wire waiting = ~rw_valid & ~flush_empty & ~pg_release & ~close_now & ~closing
+               & ~pb_wr_valid & ~pg_closed & (mark_delay == 2'b00) & ~flush_mark;
   always @(posedge clk) begin
     if (rst) begin
       pg_closed  <= 1'b0;
       mark_delay <= 2'b00;
       flush_mark <= 1'b0;
       busy       <= 1'b0;
+      active     <= 1'b0;
     end else begin
       pg_closed  <= closing;
       mark_delay <= {mark_delay[0], flush_row | flush_empty};
       flush_mark <= mark_delay[1];
       busy       <= has_rows | mid_row | half | closing | pg_final | pb_wr_valid
                   | (mark_delay != 2'b00) | flush_mark | rw_valid | flush_empty;
+      active     <= ~waiting;
     end
   end
 
