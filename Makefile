@@ -12,6 +12,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR := $(PLATFORM_DIR)/lef
+KIT_COPY_DIR := $(BUILD)/kit
 
 # Slow corner. RVT is read first, so it sets the units and is preferred; the memories come last.
 CELL_LIBS := $(foreach vt,RVT LVT SLVT,\
@@ -22,24 +23,43 @@ CELL_LIBS := $(foreach vt,RVT LVT SLVT,\
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 MEMORIES := fakeram_256x64 fakeram_256x128 fakeregfile_128x64
 LIBS := $(CELL_LIBS) $(foreach memory,$(MEMORIES),$(LIB_DIR)/$(memory).lib)
+
+# Fast corner, for hold from the clock tree on. The memories have one view, used at both corners.
+FAST_CELL_LIBS := $(foreach vt,RVT LVT SLVT,\
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)
+FAST_LIBS := $(FAST_CELL_LIBS) $(foreach memory,$(MEMORIES),$(KIT_COPY_DIR)/$(memory)_fast.lib)
 LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach memory,$(MEMORIES),$(LEF_DIR)/$(memory).lef)
+
+# RUN-TIME COPIES OF KIT FILES
+# The timer keeps one library of each name, so the memories' single view is read at the fast corner
+# under a second name. The technology LEF's density rules are left to fill and the density deck,
+# since no router holds them, and the layout reads a copy without them.
+TECH_LEF := $(KIT_COPY_DIR)/asap7_tech_1x_201209.lef
+LAYOUT_LEFS := $(TECH_LEF) $(filter-out $(LEF_DIR)/asap7_tech_1x_201209.lef,$(LEFS))
 
 # CONSTRAINTS
 # Clocks, case analysis and port loads come before the port budgets, which measure the clock tree.
 SDC_ORDER := clocks modes drive column axi ring scan resets
 sdc_files = $(foreach part,$(SDC_ORDER),constraints/$(1)/$(part).sdc)
+# Synthesis and layout read the functional mode's files with the merged mode's case analysis, so
+# that they time the functional and MBIST paths together.
 FLOW_MODE := func
+flow_sdc_files = $(foreach part,$(SDC_ORDER),$(if $(filter modes,$(part)),constraints/merged/modes.sdc,constraints/$(FLOW_MODE)/$(part).sdc))
 
 # RTL sources as listed, with paths from the repository root
 RTL_FILES = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(RTL_LIST) 2>/dev/null)
 
 export PLATFORM_DIR
 export FLOW_LIBS := $(LIBS)
-export FLOW_LEFS := $(LEFS)
+export FLOW_LEFS := $(LAYOUT_LEFS)
 export FLOW_TOP := $(TOP)
-export FLOW_SDC := $(call sdc_files,$(FLOW_MODE))
+export FLOW_SDC := $(flow_sdc_files)
 export FLOW_THREADS := $(THREADS)
 
 # CONTENT STAMPS
@@ -52,16 +72,25 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: FORCE all synth floorplan pdn place cts route equivalence early check-floorplan ci-flow picture clean test-model bench ci
+.PHONY: FORCE all synth floorplan pdn place cts route eco gds signoff equivalence early check-floorplan ci-flow picture route-picture clean test-model bench ci
 
 all: place
+
+# KIT COPIES
+$(KIT_COPY_DIR)/%_fast.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	sed -e '1s/^library(\(.*\))/library(\1_fast)/' $< > $@
+
+$(TECH_LEF): $(LEF_DIR)/asap7_tech_1x_201209.lef
+	@mkdir -p $(@D)
+	sed -e '/^ *\(MINIMUMDENSITY\|MAXIMUMDENSITY\|DENSITYCHECKWINDOW\|DENSITYCHECKSTEP\) /d' $< > $@
 
 # SYNTHESIS
 SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 $(SYNTH_DIR)/inputs.sha: FORCE
-	$(call stamp,$(RTL_LIST) $(RTL_FILES) $(call sdc_files,$(FLOW_MODE)) tools/synth.tcl tools/tools.mk,$(LIBS) $(LEFS) $(PARAMETERS) $(THREADS))
+	$(call stamp,$(RTL_LIST) $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/tools.mk,$(LIBS) $(LEFS) $(PARAMETERS) $(THREADS))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha
 	@echo "synthesis: $(RTL_LIST)"
@@ -75,8 +104,8 @@ synth: $(NETLIST)
 # FLOORPLAN
 FLOORPLAN_DIR := $(BUILD)/floorplan
 
-$(FLOORPLAN_DIR)/inputs.sha: FORCE | $(NETLIST)
-	$(call stamp,$(NETLIST) $(FLOW_SDC) flow/setup.tcl flow/floorplan.tcl tools/pnr_stage.tcl tools/tools.mk,$(LIBS) $(LEFS) $(THREADS))
+$(FLOORPLAN_DIR)/inputs.sha: FORCE | $(NETLIST) $(TECH_LEF)
+	$(call stamp,$(NETLIST) $(LAYOUT_LEFS) $(FLOW_SDC) flow/setup.tcl flow/floorplan.tcl tools/pnr_stage.tcl tools/tools.mk,$(LIBS) $(THREADS))
 
 $(FLOORPLAN_DIR)/floorplan.odb: $(FLOORPLAN_DIR)/inputs.sha
 	$(call layout_stage,floorplan,$(FLOORPLAN_DIR),FLOW_NETLIST=$(NETLIST))
@@ -110,11 +139,11 @@ place: $(PLACE_DIR)/place.odb
 # CLOCK TREE
 CTS_DIR := $(BUILD)/cts
 
-$(CTS_DIR)/inputs.sha: FORCE | $(PLACE_DIR)/place.odb
-	$(call stamp,$(PLACE_DIR)/place.odb $(FLOW_SDC) flow/setup.tcl flow/cts.tcl tools/pnr_stage.tcl tools/tools.mk,$(LIBS) $(THREADS))
+$(CTS_DIR)/inputs.sha: FORCE | $(PLACE_DIR)/place.odb $(FAST_LIBS)
+	$(call stamp,$(PLACE_DIR)/place.odb $(FAST_LIBS) $(FLOW_SDC) flow/setup.tcl flow/cts.tcl tools/pnr_stage.tcl tools/tools.mk,$(LIBS) $(THREADS))
 
 $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sha
-	$(call layout_stage,cts,$(CTS_DIR),FLOW_INPUT_DB=$(PLACE_DIR)/place.odb)
+	$(call layout_stage,cts,$(CTS_DIR),FLOW_INPUT_DB=$(PLACE_DIR)/place.odb FLOW_FAST_LIBS='$(FAST_LIBS)')
 	@cd $(CTS_DIR) && paste cts.wns.rpt cts.tns.rpt cts.hold.rpt
 
 cts: $(CTS_DIR)/cts.odb
@@ -123,12 +152,104 @@ cts: $(CTS_DIR)/cts.odb
 ROUTE_DIR := $(BUILD)/route
 
 $(ROUTE_DIR)/inputs.sha: FORCE | $(CTS_DIR)/cts.odb
-	$(call stamp,$(CTS_DIR)/cts.odb $(FLOW_SDC) flow/setup.tcl flow/route.tcl tools/pnr_stage.tcl tools/tools.mk,$(LIBS) $(THREADS))
+	$(call stamp,$(CTS_DIR)/cts.odb $(FAST_LIBS) $(FLOW_SDC) flow/setup.tcl flow/pin_edges.tcl flow/route.tcl tools/pnr_stage.tcl tools/tools.mk,$(LIBS) $(THREADS))
 
 $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.sha
-	$(call layout_stage,route,$(ROUTE_DIR),FLOW_INPUT_DB=$(CTS_DIR)/cts.odb)
+	$(call layout_stage,route,$(ROUTE_DIR),FLOW_INPUT_DB=$(CTS_DIR)/cts.odb FLOW_FAST_LIBS='$(FAST_LIBS)')
+	@cd $(ROUTE_DIR) && paste global_route.wns.rpt route.wns.rpt route.tns.rpt route.hold.rpt
 
 route: $(ROUTE_DIR)/route.odb
+
+# ECO
+# The last setup, hold and slew misses are repaired on the routed design with extracted parasitics.
+FINAL_DIR := $(BUILD)/final
+
+$(FINAL_DIR)/inputs.sha: FORCE | $(ROUTE_DIR)/route.odb
+	$(call stamp,$(ROUTE_DIR)/route.odb $(ROUTE_DIR)/route.spef $(FAST_LIBS) $(FLOW_SDC) flow/setup.tcl flow/pin_edges.tcl flow/eco.tcl tools/pnr_stage.tcl tools/tools.mk,$(LIBS) $(THREADS))
+
+$(FINAL_DIR)/final.odb: $(FINAL_DIR)/inputs.sha
+	$(call layout_stage,eco,$(FINAL_DIR),FLOW_INPUT_DB=$(ROUTE_DIR)/route.odb FLOW_SPEF=$(ROUTE_DIR)/route.spef FLOW_FAST_LIBS='$(FAST_LIBS)')
+	@cd $(FINAL_DIR) && paste eco.wns.rpt eco.tns.rpt eco.hold.rpt
+
+eco: $(FINAL_DIR)/final.odb
+
+# GDS
+# KLayout merges the kit's cell layouts into the final DEF with the flow's own merge script. The
+# memories have no layout in the kit. The merge writes DEF pins on the pin datatype (251) alone,
+# so they are copied to the drawing datatype, where the wires they end are drawn.
+GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_TECH := $(FINAL_DIR)/klayout.lyt
+
+define gds_pins
+import sys
+import klayout.db as db
+layout = db.Layout()
+layout.read(sys.argv[1])
+top = layout.top_cell()
+for index in layout.layer_indexes():
+    info = layout.get_info(index)
+    if info.datatype == 251:
+        top.shapes(layout.layer(info.layer, 0)).insert(top.shapes(index))
+layout.write(sys.argv[1])
+endef
+export gds_pins
+
+$(GDS_TECH): $(PLATFORM_DIR)/KLayout/asap7.lyt $(FINAL_DIR)/final.odb
+	sed -e 's@<lef-files>.*</lef-files>@$(foreach lef,$(LAYOUT_LEFS),<lef-files>$(abspath $(lef))</lef-files>)@' $< > $@
+
+$(FINAL_DIR)/final.gds: $(FINAL_DIR)/final.odb $(GDS_TECH) $(GDS_CELLS)
+	GDS_ALLOW_EMPTY='fake.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(TOP) -rd in_def=$(FINAL_DIR)/final.def \
+	  -rd in_files='$(GDS_CELLS)' -rd out_file=$(FINAL_DIR)/merged.gds -rd tech_file=$(GDS_TECH) -rd layer_map= -rd seal_file= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FINAL_DIR)/gds.log 2>&1 || { tail -n 20 $(FINAL_DIR)/gds.log; exit 1; }
+	python3 -c "$$gds_pins" $(FINAL_DIR)/merged.gds
+	mv $(FINAL_DIR)/merged.gds $@
+
+gds: $(FINAL_DIR)/final.gds
+
+# SIGN-OFF
+# The sign-off tool runs first, since the project's own checks read its extracted parasitics.
+# Both always run; the target fails if either does.
+# SIGNOFF_FLAGS takes --record for a run whose figures go into runs/signoff.csv.
+SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)
+SIGNOFF_FLAGS ?=
+
+signoff: $(FINAL_DIR)/final.gds
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR); verdict=$$?; \
+	  $(MAKE) -k checks; checks=$$?; \
+	  test $$verdict -eq 0 -a $$checks -eq 0
+
+# OWN CHECKS
+# Scan shift, reset X, power ratios, static shares and clock trees on the netlist of CHECK_STAGE
+# (the final layout by default), each in a folder of its own under $(BUILD)/checks.
+include tools/checks.mk
+CHECK_STAGE ?= final
+CHECK_DIR := $(BUILD)/$(CHECK_STAGE)
+CHECK_NETLIST := $(CHECK_DIR)/$(CHECK_STAGE).v
+CHECK_DEF := $(CHECK_DIR)/$(CHECK_STAGE).def
+CHECK_SPEF_SS := $(SIGNOFF_DIR)/parasitics/SS.spef
+CHECK_SPEF_FF := $(SIGNOFF_DIR)/parasitics/FF.spef
+CHECK_WORK := $(BUILD)/checks
+
+.PHONY: checks check-scan check-reset-x check-power check-static check-clocks
+checks: check-scan check-reset-x check-power check-static check-clocks
+
+check-scan:
+	python3 scripts/check_scan.py --netlist $(CHECK_NETLIST) --simulator '$(NETLIST_SIMULATOR)' --work $(CHECK_WORK)/scan
+
+check-reset-x:
+	python3 scripts/check_reset_x.py --netlist $(CHECK_NETLIST) --simulator '$(NETLIST_SIMULATOR)' --work $(CHECK_WORK)/reset_x
+
+check-power:
+	python3 scripts/check_power.py --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) --liberty $(LIBS) \
+	  $(if $(filter final,$(CHECK_STAGE)),--spef $(CHECK_SPEF_SS)) --simulator '$(NETLIST_SIMULATOR)' --work $(CHECK_WORK)/power
+
+check-static:
+	python3 scripts/check_static.py --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) --simulator '$(NETLIST_SIMULATOR)' \
+	  --work $(CHECK_WORK)/static
+
+check-clocks:
+	python3 scripts/check_clocks.py --def $(CHECK_DEF) --liberty $(LIBS) \
+	  $(if $(filter final,$(CHECK_STAGE)),--spef-ss $(CHECK_SPEF_SS) --spef-ff $(CHECK_SPEF_FF)) --work $(CHECK_WORK)/clocks
 
 # EQUIVALENCE
 EQUIVALENCE_DIR = $(realpath $(BUILD))/equivalence
@@ -174,5 +295,12 @@ picture: $(PLACE_DIR)/place.odb
 	  klayout -zz -r scripts/picture.py > $(PLACE_DIR)/picture.log 2>&1
 	test -s runs/place.png
 
+route-picture: $(FINAL_DIR)/final.odb
+	rm -f runs/route.png
+	PICTURE_DEF=$(FINAL_DIR)/final.def PICTURE_PNG=runs/route.png PICTURE_ROUTING=1 QT_QPA_PLATFORM=offscreen \
+	  klayout -zz -r scripts/picture.py > $(FINAL_DIR)/picture.log 2>&1
+	test -s runs/route.png
+
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PDN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(EQUIVALENCE_DIR) $(BUILD)/equivalence.pass
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PDN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(KIT_COPY_DIR) \
+	  $(EQUIVALENCE_DIR) $(BUILD)/equivalence.pass

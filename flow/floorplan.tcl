@@ -27,22 +27,20 @@ foreach lane {0 1 2 3} {
 }
 
 # OUTLINE
-# The core is a 1.5:1 rectangle at 54% utilization of the synthesized cells and macros. Its height is a
-# multiple of 2.16 um (8 rows, 45 M4 tracks), so that macros flush with the north edge sit on the M4 tracks.
-set utilization 0.54
-set aspect 1.5
+# The outline is fixed since the RTL freeze. The frozen design's cells, taps and macros cover
+# 18,352.3 um2 on the routed layout of run r10; at 54% utilization and 1.5:1 that is a core of
+# 225.78 x 150.52 um. The width is rounded up to the site and the height up to a multiple of
+# 2.16 um (8 rows, 45 M4 tracks), so that macros flush with the north edge sit on the M4 tracks:
+# 225.828 x 151.200 um, 53.7% of it covered.
+set core_width 225.828
+set core_height 151.200
 set margin 2.16
-set row_step 2.16
-set site_width 0.054
 
 set design_area 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set design_area [expr {$design_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
-set core_area [expr {$design_area / $utilization}]
-set core_width [expr {sqrt($core_area * $aspect)}]
-set core_height [expr {$core_width / $aspect}]
 
 # MACRO BAND
 # West to east: transpose banks, page-buffer pair 0/1, head banks, page-buffer pair 2/3, chain banks.
@@ -52,6 +50,9 @@ set lane_channel 15.0
 set transpose_channel 12.0
 set back_gap [expr {2 * $halo}]
 set east_room 12.0
+# The lowest pin of a 256-word memory stands 48 nm above its bottom edge. Abutted on the M4
+# obstruction of the memory below, no wire can reach it, so stacked memories stand two M4 tracks apart.
+set stack_gap 0.096
 
 set ram_width [ord::dbu_to_microns [[$macros(copy,0) getMaster] getWidth]]
 set rf_width [ord::dbu_to_microns [[$macros(head,0) getMaster] getWidth]]
@@ -61,13 +62,10 @@ set band_width [expr {$ram_width + $transpose_channel + 2 * $ram_width + $lane_c
 set band_height [ord::dbu_to_microns [[$macros(copy,0) getMaster] getHeight]]
 set bank_height [ord::dbu_to_microns [[$macros(transpose,0) getMaster] getHeight]]
 set rf_height [ord::dbu_to_microns [[$macros(head,0) getMaster] getHeight]]
-# A core too narrow for the band grows at the same aspect ratio.
 if {$core_width < $band_width + $east_room} {
-  set core_width [expr {$band_width + $east_room}]
-  set core_height [expr {$core_width / $aspect}]
+  error [format "floorplan: the macro band needs a core of %.3f um, the outline has %.3f" \
+           [expr {$band_width + $east_room}] $core_width]
 }
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_step) * $row_step}]
 puts [format "floorplan: cells and macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
         $design_area $core_width $core_height [expr {100 * $design_area / ($core_width * $core_height)}]]
 
@@ -87,7 +85,7 @@ proc place_memory {inst x top orientation} {
 
 set x $margin
 place_memory $macros(transpose,0) $x $core_top MY
-place_memory $macros(transpose,1) $x [expr {$core_top - $bank_height}] MY
+place_memory $macros(transpose,1) $x [expr {$core_top - $bank_height - $stack_gap}] MY
 set transpose_east [expr {$x + $ram_width}]
 
 set x [expr {$transpose_east + $transpose_channel}]
@@ -109,10 +107,10 @@ place_memory $macros(copy,3) $x $core_top R0
 
 set x [expr {$x + $ram_width + $back_gap}]
 place_memory $macros(chain,0) $x $core_top MY
-place_memory $macros(chain,1) $x [expr {$core_top - $bank_height}] MY
+place_memory $macros(chain,1) $x [expr {$core_top - $bank_height - $stack_gap}] MY
 set x [expr {$x + $ram_width + $lane_channel}]
 place_memory $macros(chain,2) $x $core_top R0
-place_memory $macros(chain,3) $x [expr {$core_top - $bank_height}] R0
+place_memory $macros(chain,3) $x [expr {$core_top - $bank_height - $stack_gap}] R0
 
 # MACRO CHECKS
 # Every macro lies inside the core, overlaps no other and has its M4 pins on the 48 nm track grid.

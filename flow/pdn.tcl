@@ -18,16 +18,39 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0
+# The memories draw most of the power, and the bumps of a net stand 100 um apart. M8 and M9
+# therefore carry the current across the die: M8 at its largest width of 2 um on a 6 um pitch,
+# M9 under the bump pads.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 4.0
 
 # M9 straps lie under the bump columns: bumps stand at 25 + 50 i um from the die origin in both
-# directions, VDD in even columns and VSS in odd ones, so a net's straps are 100 um apart.
+# directions, VDD in even columns and VSS in odd ones, so a net's columns are 100 um apart. M9 is
+# at most 2 um wide and wide wires keep 1 um apart, so each 16 um bump pad lands on three straps of
+# 1.9 um on a 6 um pitch. (Asked for five on a 3 um pitch, the grid generator built every other one
+# without a message.) A strap that would reach past the core is left out.
 set bump_pitch 50.0
 set bump_offset 25.0
-set m9_width 1.6
-set core_x [ord::dbu_to_microns [[$block getCoreArea] xMin]]
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$bump_pitch - $m9_width}] \
-  -pitch [expr {2 * $bump_pitch}] -offset [expr {$bump_offset - $core_x}] -starts_with POWER
+set m9_width 1.9
+set m9_pitch 6.0
+set core_area [$block getCoreArea]
+set core_x [ord::dbu_to_microns [$core_area xMin]]
+set core_east [ord::dbu_to_microns [$core_area xMax]]
+set die_east [ord::dbu_to_microns [[$block getDieArea] xMax]]
+set m9_straps 0
+for {set column 0} {$bump_offset + $column * $bump_pitch < $die_east} {incr column} {
+  set net [expr {$column % 2 ? "VSS" : "VDD"}]
+  set centre [expr {$bump_offset + $column * $bump_pitch}]
+  foreach step {-1 0 1} {
+    # The offset places a strap's centre line, and the grid generator refuses a strap whose
+    # offset and width together pass the core's east edge.
+    set middle [expr {$centre + $step * $m9_pitch}]
+    if {$middle - $m9_width / 2 < $core_x || $middle + $m9_width > $core_east} continue
+    add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch [expr {4 * $bump_pitch}] \
+      -offset [expr {$middle - $core_x}] -number_of_straps 1 -nets $net
+    incr m9_straps
+  }
+}
+puts "pdn: $m9_straps M9 straps under [expr {$column}] bump columns"
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -38,7 +61,8 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID
-# The memories' supply pins are M4 bars along their width; the M5 straps cross them.
+# The memories' supply pins are M4 bars along their width. Their own M5 straps cross the bars
+# five times as often as the core's, since a head bank is only 8.4 um wide.
 set memory_masters {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -47,7 +71,9 @@ foreach inst [$block getInsts] {
   }
 }
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells $memory_masters -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen
 

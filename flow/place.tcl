@@ -17,9 +17,12 @@ global_connect
 check_supplies place
 
 # PORT BUFFERS
-# Every switching port gets its own RVT buffer. scan_en and scan_mode are constant in this mode
-# and get their trees from timing-driven placement.
+# Every switching port gets its own RVT buffer. buffer_ports passes over scan_en and scan_mode,
+# which are constant in this mode, so they get theirs by hand and their trees from repair.
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
+foreach port {scan_en scan_mode} {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $port -buffer_name ${port}_port -net_name ${port}_buffered
+}
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density 0.70

@@ -1,6 +1,17 @@
 # LIBRARIES
-foreach lib $::env(FLOW_LIBS) {
-  read_liberty $lib
+# From the clock tree on, the fast corner is loaded beside the slow one so that hold is repaired at both.
+if {[info exists ::env(FLOW_FAST_LIBS)]} {
+  define_corners slow fast
+  foreach lib $::env(FLOW_LIBS) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FLOW_FAST_LIBS) {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $::env(FLOW_LIBS) {
+    read_liberty $lib
+  }
 }
 
 # DESIGN
@@ -22,12 +33,31 @@ foreach sdc $::env(FLOW_SDC) {
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # CHECKS
+proc known_warning {line} {
+  if {![info exists ::env(FLOW_KNOWN_WARNINGS)]} {
+    return 0
+  }
+  foreach code $::env(FLOW_KNOWN_WARNINGS) {
+    if {[string first $code $line] >= 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # An unconstrained endpoint, an unclocked register or a loop stops the stage.
 proc check_constraints {stage} {
   set report $::env(FLOW_OUT)/$stage.check_setup.rpt
   check_setup -verbose > $report
-  set text [string trim [read [set file [open $report]]]]
+  set lines {}
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    # Library warnings that the tool layer has judged (FLOW_KNOWN_WARNINGS) are not gaps.
+    if {[string trim $line] eq "" || [known_warning $line]} continue
+    lappend lines $line
+  }
   close $file
+  set text [join $lines "\n"]
   if {$text ne ""} {
     puts $text
     error "$stage: check_setup found gaps in the constraints, see $report"

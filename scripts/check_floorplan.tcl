@@ -18,8 +18,12 @@ set utilization_max 65.0
 set halo_min 1.0
 set lane_min 12.0
 set lane_max 15.0
+set stack_gap_max 0.2
 set signal_top M7
 set power_layers {M8 M9}
+# The outline fixed at the RTL freeze (the plan's Floorplan section).
+set core_fixed {225.828 151.200}
+set margin_fixed 2.16
 
 set core [$block getCoreArea]
 set die [$block getDieArea]
@@ -35,6 +39,19 @@ set utilization [expr {100.0 * $cell_area / ([um [$core dx]] * [um [$core dy]])}
 puts [format "check_floorplan: core %.2f x %.2f um, utilization %.1f%%" [um [$core dx]] [um [$core dy]] $utilization]
 if {$utilization > $utilization_max} {
   violation [format "utilization %.1f%% is above %.1f%%" $utilization $utilization_max]
+}
+
+# OUTLINE
+lassign $core_fixed width height
+if {abs([um [$core dx]] - $width) > 0.001 || abs([um [$core dy]] - $height) > 0.001} {
+  violation [format "core %.3f x %.3f um is not the fixed outline of %.3f x %.3f um" \
+               [um [$core dx]] [um [$core dy]] $width $height]
+}
+if {abs([um [$core xMin]] - $margin_fixed) > 0.001 || abs([um [$core yMin]] - $margin_fixed) > 0.001 \
+    || abs([um [$die dx]] - $width - 2 * $margin_fixed) > 0.001 \
+    || abs([um [$die dy]] - $height - 2 * $margin_fixed) > 0.001} {
+  violation [format "die %.3f x %.3f um does not hold the core with %.2f um margins" \
+               [um [$die dx]] [um [$die dy]] $margin_fixed]
 }
 
 # MACROS
@@ -82,7 +99,8 @@ set band_height 0.0
 foreach inst $macros {
   set band_height [expr {max($band_height, [um [[$inst getMaster] getHeight]])}]
 }
-set band_floor [expr {[um [$core yMax]] - $band_height - 0.001}]
+# Stacked memories stand a little apart, so the band reaches that far below the tallest macro.
+set band_floor [expr {[um [$core yMax]] - $band_height - $stack_gap_max}]
 foreach {pattern wanted} $facing {
   set matched [lsearch -all -inline -glob [lmap inst $macros { $inst getName }] $pattern]
   if {[llength $matched] != 1} {

@@ -3,7 +3,9 @@ import os
 import klayout.db as db
 import klayout.lay as lay
 
-# Cell and macro outlines only: routing, vias and pins would hide the placement.
+# Cell and macro outlines, and the signal routing when PICTURE_ROUTING is set. The supply grid,
+# pins and obstructions would hide the rest.
+routing = os.environ.get("PICTURE_ROUTING", "") == "1"
 options = db.LoadLayoutOptions()
 lefdef = options.lefdef_config
 lefdef.lef_files = os.environ["FLOW_LEFS"].split()
@@ -15,7 +17,7 @@ lefdef.produce_regions = False
 lefdef.produce_via_geometry = False
 lefdef.produce_pins = False
 lefdef.produce_obstructions = False
-lefdef.produce_routing = False
+lefdef.produce_routing = routing
 lefdef.produce_special_routing = False
 lefdef.produce_lef_pins = False
 lefdef.macro_resolution_mode = 1
