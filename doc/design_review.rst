@@ -5,7 +5,7 @@ The plan was reviewed against the requirements alone, by readers who had no
 part in it, each working concrete cases through it. Every finding below was
 shown with a failing case, and the plan was fixed before the RTL. Findings
 R1 to R13 come from the first review. S1 to S6 come from a second reading of
-the plan, and A1 to A3 are changes that we made to the architecture while
+the plan, and A1 to A3 are changes made to the architecture while
 writing the specification, reviewed the same way.
 
 Bench runs are named by their ``+test=`` argument. A run that still fails is
@@ -90,7 +90,7 @@ listed in tb/pending and in the README.
      - The kit's fakeram models OR each write into the array, so reads stay X
        from an unknown start and March C- fails on a good netlist.
      - serious
-     - We write models of all three macros with the LEF pin names and a plain
+     - The project writes models of all three macros with the LEF pin names and a plain
        overwrite.
      - mbist (March C- writes 0 over 1 in every word of every wrapper)
    * - R9

@@ -97,7 +97,7 @@ of the transpose and page buffer is registered before more than one level of
 logic. The head and chain outputs drive the next memory's address through the
 grant and forwarding logic in the same cycle.
 
-Our simulation models keep the LEF pin names and write plainly: a write
+The project's simulation models keep the LEF pin names and write plainly: a write
 replaces the word (the regfile's under its bit mask), a read returns the word
 before a write in the same cycle to the same address, and read data holds
 until the next read. Every memory enable is low in a cycle in which the memory
@@ -227,7 +227,7 @@ Throughput
 The plan first counted page-buffer writes as lost candidates rather than
 cycles. A write steals all four copies, and a lost candidate depends on when
 the assembler writes, so the compressed size would depend on timing and the
-model could not predict it. We freeze the whole pipeline instead, which keeps
+model could not predict it. The whole pipeline freezes instead, which keeps
 the output a function of the data and costs 256 cycles a page. Extensions add
 their own cycles but cover at least COMPARE_BYTES + 1 bytes each, so they only
 occur on compressible data. The transpose takes one 64-bit word a cycle and the
@@ -321,6 +321,22 @@ clock tree and repair, 54% utilization needs a core of
 (10,955 + 7,800) / 0.54 = 34,730 um2, so a 1.5 : 1 core of about 228 x 152 um.
 The outline is fixed at RTL freeze from the frozen design's area.
 
+Fixed outline. At the RTL freeze the routed layout of run r10 held
+18,352.3 um2 of cells, taps and macros. At 54% utilization and 1.5 : 1 that
+needs a core of 33,986 um2, 225.78 x 150.52 um. The width is rounded up to the
+0.054 um site and the height up to a multiple of 2.16 um (8 rows, 45 M4
+tracks), so that the north-flush macros sit on the M4 track grid. The fixed
+outline is therefore:
+
+* core 225.828 x 151.200 um (34,145 um2, 1.494 : 1), 53.7% covered at r10's
+  area;
+* die 230.148 x 155.520 um (35,793 um2), with 2.16 um between core and die on
+  every side.
+
+The floorplan check holds every layout to this outline, which is a limit of
+the specification from the freeze on. The macro band needs a core at least
+224.24 um wide (r01).
+
 The macros stand in a band along the north edge in data-flow order, flush
 with the edge, pins facing the logic that uses them.
 
@@ -339,7 +355,17 @@ Pins: the column stream on the west edge, AXI on the east edge, ring, scan,
 clocks and resets on the south edge. Signals route on M1 to M7. The grid has
 M1 and M2 rails, M5 and M6 straps across the cells and over the macros' M4
 pins, M7 straps to carry the via stacks, and M8 and M9 for power only. Bumps
-sit on M9 at a 50 um pitch, VDD and VSS alternating.
+sit on M9 at a 50 um pitch, VDD and VSS alternating: columns at 25 + 50 i um
+from the die origin, VDD in even columns. M9 is at most 2 um wide, so each
+16 um pad lands on three straps of 1.9 um at its centre and 6 um either side.
+
+RTL freeze
+----------
+
+The RTL is frozen as of the commit that gates the unit clocks on waiting
+states (627abd1). A later RTL change needs a reason from a report, a review or
+a failing test, named in its commit message and in the run record that
+follows it. The outline above is fixed from the same freeze.
 
 Test
 ----

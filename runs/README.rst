@@ -10,7 +10,10 @@ global placement, and the DRC count stays empty until a run is routed. Cells
 and area leave out macros and tap cells. The commit is that of the RTL that
 was built, and an asterisk marks RTL with uncommitted edits. From r04 on,
 timing is behind the clock tree with propagated clocks, and r05 gives it at
-global route. r06 is back at placement.
+global route. r06 is back at placement. From r07 on, hold is the worse of the
+SS and FF corners, and the stage column tells where the figures were taken
+(``route`` and ``final`` on extracted parasitics). Cells and area then also
+leave out filler cells.
 
 .. list-table::
    :header-rows: 1
@@ -29,5 +32,19 @@ global route. r06 is back at placement.
      - `first routing <r05_first_route.rst>`_
    * - r06
      - `COMPARE_BYTES at 16, M9 under the bumps <r06_bump_straps.rst>`_
+   * - r07
+     - `clock tree at two corners <r07_two_corners.rst>`_
+   * - r08
+     - `router markers at the memory pin edges <r08_pin_edges.rst>`_
+   * - r09
+     - `merged timing mode, narrow M9 straps and the whole sign-off <r09_signoff.rst>`_
+   * - r10
+     - `centred M9 straps and the area for the fixed outline <r10_outline.rst>`_
+   * - r11
+     - `fixed outline, make signoff from a clean build, recorded <r11_signoff.rst>`_
 
-``place.png`` shows the placement of r06 (``make picture``).
+``place.png`` shows the placement of r11 (``make picture``), and ``route.png``
+the signal routing of r11 (``make route-picture``). r08 gives no cell figures,
+since its record kept none. For r09 to r11 the timing figures are the flow's
+own on the final layout (ECO stage, extracted); the sign-off figures are in
+their records and in ``signoff.csv``.

@@ -25,7 +25,7 @@ synthesis, to come nearest the planned 50,000 cells. Both counts come from
 Each step of eight bytes adds about 2,500 cells, so the top of the range is
 the nearest to 50,000, and the design uses 16. The count stays about 12,000
 below the plan's estimate, which rested on an RTL that did not exist yet.
-We add no logic to reach a size.
+No logic is added to reach a size.
 
 The synthesis slack is not a timing figure. Both worst paths end on a net of
 fanout 32 that synthesis leaves unbuffered (920 ps in one full-adder cell of

@@ -15,7 +15,7 @@ The outline is a 1.5:1 core at 54% utilization of the synthesized design:
 * The macro band needs 212.24 um from west to east: seven 256-word memories
   of 16.72 um, two register files of 8.36 um, the 12 um channel east of the
   transpose banks, four lane channels of 15 um and three back-to-back gaps of
-  2.16 um. We keep 12 um east of the chain banks for the AXI side, so the
+  2.16 um. 12 um stay free east of the chain banks for the AXI side, so the
   core must be at least 224.24 um wide.
 * The core therefore grows at the same aspect ratio to 224.262 x 151.200 um
   (a whole number of sites, and a height in steps of 2.16 um so that every

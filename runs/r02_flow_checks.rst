@@ -2,9 +2,9 @@ r02: the flow's checks on bad inputs
 =====================================
 
 The flow through global placement must stop on four kinds of fault, and the
-floorplan check must stop on a layout that breaks the floorplan. We fed each
-stage one bad input, built from the committed scripts and constraints of r01
-with a single change, and ran it with the same command line that make uses.
+floorplan check must stop on a layout that breaks the floorplan. Each stage
+was fed one bad input, built from the committed scripts and constraints of r01
+with a single change, and run with the same command line that make uses.
 Every run ended non-zero.
 
 .. list-table::

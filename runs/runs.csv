@@ -4,3 +4,8 @@ r03,3d5280c,place,45.1,0.0,16.2,0.098,,38126,6271.9,0.6
 r04,3d5280c*,cts,39.0,0.0,13.8,0.099,,38691,6385.5,0.4
 r05,3d5280c*,route,22.7,,2.4,0.099,1452,38691,6385.5,0.4
 r06,e0838db,place,58.1,0.0,25.5,0.099,,40846,6651.1,0.6
+r07,a6b394d,cts,10.4,0.0,15.0,,,44451,6908.1,7.6
+r08,a6b394d,route,21.0,0.0,-15.5,,0,,,
+r09,627abd1,final,5.8,0.0,15.1,,0,46773,7244.8,0.4
+r10,627abd1,final,0.4,0.0,15.3,0.0985,0,46786,7242.9,0.4
+r11,627abd1,final,12.0,0.0,16.9,0.0996,0,45646,7091.3,0.5
