@@ -42,6 +42,8 @@ leave out filler cells.
      - `centred M9 straps and the area for the fixed outline <r10_outline.rst>`_
    * - r11
      - `fixed outline, make signoff from a clean build, recorded <r11_signoff.rst>`_
+   * - checks
+     - `the own checks on bad inputs <own_checks_bad_inputs.rst>`_
 
 ``place.png`` shows the placement of r11 (``make picture``), and ``route.png``
 the signal routing of r11 (``make route-picture``). r08 gives no cell figures,
