@@ -72,3 +72,12 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_page_cycles"
 max = 1400
+
+# OUTLINE
+# Fixed at RTL freeze: the frozen design's 18,352 um2 of cells, taps and macros at 54% utilization
+# and 1.5 : 1 give a core of 225.828 x 151.200 um on the site and row grid, and a die of
+# 230.148 x 155.520 um with 2.16 um margins
+[[goal]]
+figure = "die_area_um2"
+min = 35780
+max = 35800
