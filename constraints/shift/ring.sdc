@@ -13,11 +13,14 @@ set_output_delay {*}$outside -min 0 $ring_outputs
 
 # RING TO CORE CROSSING
 # Request, address and data reach the core through two-stage synchronizers and stay stable
-# meanwhile, so they are bounded to one core period without clock latency.
-set_max_delay -ignore_clock_latency 1111 -from [get_clocks clk_ring] -to [get_clocks clk_core]
+# meanwhile, so they are bounded to one core period without clock latency. The bounds start at
+# the registers, since scan_en is a live input here, timed against clk_core into both domains.
+set ring_registers [all_registers -clock clk_ring -clock_pins]
+set core_registers [all_registers -clock clk_core -clock_pins]
+set_max_delay -ignore_clock_latency 1111 -from $ring_registers -to [get_clocks clk_core]
 # No hold check on the synchronized ring to core crossing.
-set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_false_path -hold -from $ring_registers -to [get_clocks clk_core]
 # Acknowledge, status and read data cross back the same way, with the same bound.
-set_max_delay -ignore_clock_latency 1111 -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_max_delay -ignore_clock_latency 1111 -from $core_registers -to [get_clocks clk_ring]
 # No hold check on the synchronized core to ring crossing.
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_false_path -hold -from $core_registers -to [get_clocks clk_ring]

@@ -16,3 +16,11 @@ set_input_delay {*}$outside -max 5000 [get_ports {scan_in[15]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$outside -max 5000 [get_ports {scan_out[15]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[15]}]
+
+# SCAN ENABLE
+# One port drives the scan-enable pins of both domains' flip-flops and the test enable of every
+# clock gate. It changes between shift edges, with half the shift period outside, and is timed
+# against clk_core into both domains, which run at the same shift period.
+set outside [at_mean_arrival clk_core]
+set_input_delay {*}$outside -max 5000 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
