@@ -79,7 +79,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=idle",
+      "+test=idle +gate_watch",
       "+test=quarter",
       "+test=random",
       "+test=limits",
@@ -87,7 +87,7 @@
       "+test=core_reset",
       "+test=cold_reset",
       "+test=ring_reset",
-      "+test=mbist",
+      "+test=mbist +mem_fault=u_bank0 +mem_fault_from_ns=20000",
       "+test=errors",
       "+test=random +seed=2"
     ],

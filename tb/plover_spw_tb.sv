@@ -229,6 +229,17 @@ module plover_spw_tb;
   bit        page_cycles_done;
   int        failures;
 
+  // IDLE GATE WINDOW
+  // With +gate_watch the memory models report a clock that runs without an access, and the
+  // window below is raised from 1,000 cycles after MARK 5 until MARK 6 of the idle case, once the
+  // last header's response and the host's CONSUMER write are done. The gate-probe bench
+  // (+gate_probe) then requires every clock-gate enable to stay low in it.
+  bit        gate_watch;
+  bit        gate_probe;
+  bit        gates_must_close;
+  longint    gates_probed_edges;
+  longint    gates_open_edges;
+
   // HOST VIEW OF THE REGISTERS
   bit        enable_view;
   bit [31:0] schema_raw;
@@ -248,6 +259,8 @@ module plover_spw_tb;
     void'($value$plusargs("period_ns=%f", core_period));
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    gate_watch = $test$plusargs("gate_watch");
+    gate_probe = $test$plusargs("gate_probe");
     clk_core = 0;
     clk_ring = 0;
     rst_core_n = 0;
@@ -612,8 +625,32 @@ module plover_spw_tb;
       end
       3: $display("FIGURE peak_start_ns %0.3f", $realtime);
       4: $display("FIGURE peak_end_ns %0.3f", $realtime);
-      5: $display("FIGURE idle_start_ns %0.3f", $realtime);
-      6: $display("FIGURE idle_end_ns %0.3f", $realtime);
+      5: begin
+        $display("FIGURE idle_start_ns %0.3f", $realtime);
+        if (gate_watch)
+          fork
+            begin
+              core_cycles(1000);
+              gates_must_close = 1;
+            end
+          join_none
+      end
+      6: begin
+        $display("FIGURE idle_end_ns %0.3f", $realtime);
+        if (gate_watch) begin
+          if (!gates_must_close)
+            fail("the idle window closed before the clock-gate check began");
+          gates_must_close = 0;
+          if (gate_probe) begin
+            $display("idle window: %0d gate-cycles probed, %0d with the enable high", gates_probed_edges,
+                     gates_open_edges);
+            if (gates_probed_edges == 0)
+              fail("+gate_probe given, but no clock-gate probe is bound");
+            if (gates_open_edges != 0)
+              fail($sformatf("%0d gate-cycles with a clock-gate enable high in the idle window", gates_open_edges));
+          end
+        end
+      end
       7: $display("FIGURE quarter_start_ns %0.3f", $realtime);
       8: $display("FIGURE quarter_end_ns %0.3f", $realtime);
       default: fail($sformatf("unknown marker %0d", id));
@@ -887,6 +924,27 @@ module plover_spw_tb;
     if (!page_cycles_done) fail("workload case printed no page_cycles figure");
   endtask
 
+  // The page's data burst is held at the address until the column stream and
+  // every unit ahead of the packer have drained. The packer then holds the
+  // page's last sequences and STATUS.BUSY must still read 1.
+  task automatic test_idle();
+    power_up();
+    set_fabric(0, 2, 4);
+    clear_trap();
+    u_axi.trap_mode = 1;
+    u_axi.trap_page = 0;
+    launch_case("idle");
+    wait_trap("the page's data burst");
+    while (u_col.busy() && case_running) @(negedge clk_core);
+    core_cycles(500);
+    if (!axi_awvalid) fail("the held data burst lost its address");
+    reg_expect(REG_STATUS, 32'h01, 32'h01);
+    u_axi.trap_release = 1;
+    while (case_running) @(negedge clk_core);
+    clear_trap();
+    case_end_checks();
+  endtask
+
   task automatic test_random();
     string names [3];
     names[0] = "random_1";
@@ -992,6 +1050,57 @@ module plover_spw_tb;
     reg_expect(REG_MBIST_STATUS, 32'h0, 32'h7);
     while (case_running) @(negedge clk_core);
     case_end_checks();
+    mbist_planted_fault();
+  endtask
+
+  // With +mem_fault=NAME (a 256x64 memory: u_bank0, u_bank1 or u_chain0 to
+  // u_chain3), that memory's model reads one bit wrong from
+  // +mem_fault_from_ns on. Once the traffic above has ended, the writer is
+  // disabled, MBIST is started after that time, and it must report exactly
+  // that memory as failing. Without the plusarg nothing is done.
+  task automatic mbist_planted_fault();
+    string name;
+    real from_ns;
+    int bit_index;
+    bit [31:0] value;
+    int polls;
+    if (!$value$plusargs("mem_fault=%s", name)) return;
+    if (!$value$plusargs("mem_fault_from_ns=%f", from_ns)) begin
+      fail("+mem_fault needs +mem_fault_from_ns");
+      return;
+    end
+    case (name)
+      "u_bank0":  bit_index = 0;
+      "u_bank1":  bit_index = 1;
+      "u_chain0": bit_index = 10;
+      "u_chain1": bit_index = 11;
+      "u_chain2": bit_index = 12;
+      "u_chain3": bit_index = 13;
+      default: begin
+        fail($sformatf("+mem_fault=%s names no 256x64 memory", name));
+        return;
+      end
+    endcase
+    if ($realtime >= from_ns) begin
+      fail($sformatf("the planted fault is active from %0.3f ns, before the traffic ended at %0.3f ns",
+                     from_ns, $realtime));
+      return;
+    end
+    reg_write(REG_CTRL, 32'h0);
+    while ($realtime < from_ns) @(negedge clk_core);
+    reg_expect(REG_STATUS, 32'h0, 32'h1);
+    reg_write(REG_MBIST_CTRL, 32'h1);
+    polls = 0;
+    value = 0;
+    while (!value[1] && polls < 100) begin
+      reg_read(REG_MBIST_STATUS, value);
+      polls++;
+    end
+    if (value[2:0] != 3'b010 || value[29:16] != (14'd1 << bit_index))
+      fail($sformatf("planted fault in %s: MBIST_STATUS %h, DONE %0d PASS %0d fail mask %b, expected mask %b",
+                     name, value, value[1], value[2], value[29:16], 14'd1 << bit_index));
+    else
+      $display("planted fault in %s: MBIST reports fail mask %b", name, value[29:16]);
   endtask
 
   task automatic test_ring_reset();
@@ -1225,7 +1334,7 @@ module plover_spw_tb;
     #1;
     case (test_name)
       "workload":    test_workload();
-      "idle":        test_plain("idle", 0, 2, 4);
+      "idle":        test_idle();
       "quarter":     test_plain("quarter", 0, 2, 4);
       "random":      test_random();
       "limits":      test_plain("limits", 1, 1, 6);

@@ -19,4 +19,21 @@ module fakeram_256x128 (
     end
   end
 
+  // CLOCK GATE WATCH
+  // The wrapper's gate opens only for an access, MBIST or reset, so with +gate_watch a clock that
+  // runs for 1,000 edges in a row without an access is reported as a gate left open.
+  reg     gate_watch;
+  integer idle_edges;
+
+  initial begin
+    gate_watch = $test$plusargs("gate_watch");
+    idle_edges = 0;
+  end
+
+  always @(posedge clk) begin
+    idle_edges = (ce_in) ? 0 : idle_edges + 1;
+    if (gate_watch && idle_edges == 1000)
+      $error("%m: clock ran 1,000 edges without an access (t=%0.3f ns)", $realtime);
+  end
+
 endmodule

@@ -24,4 +24,21 @@ module fakeregfile_128x64 (
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
   end
 
+  // CLOCK GATE WATCH
+  // The wrapper's gate opens only for an access, MBIST or reset, so with +gate_watch a clock that
+  // runs for 1,000 edges in a row without an access is reported as a gate left open.
+  reg     gate_watch;
+  integer idle_edges;
+
+  initial begin
+    gate_watch = $test$plusargs("gate_watch");
+    idle_edges = 0;
+  end
+
+  always @(posedge rclk) begin
+    idle_edges = (ren_in | wen_in) ? 0 : idle_edges + 1;
+    if (gate_watch && idle_edges == 1000)
+      $error("%m: clock ran 1,000 edges without an access (t=%0.3f ns)", $realtime);
+  end
+
 endmodule
