@@ -5,9 +5,11 @@ Plover-SPW is the spill page writer of the query-offload card. It takes the
 filter's column batches, builds rows, packs them into 4 KiB pages, compresses
 each page with an LZ4-style coder and writes it to card DRAM over AXI4. The
 card carries eight of them. The block is hardened as one flat level,
-``plover_spw``, in ASAP7 at 900 MHz, with about 50,000 cells and 14 SRAM
-macros. What is seen at the ports and registers is specified in the interface
-note (Plover-SPW interface); this note covers how the block is built.
+``plover_spw``, in ASAP7 at 900 MHz, with 14 SRAM macros. With COMPARE_BYTES
+at 16, the top of its range, the design has 37,668 cells after synthesis and
+45,646 on the final layout (see Sizing). What is seen at the ports and
+registers is specified in the interface note (Plover-SPW interface), and this
+note covers how the block is built.
 
 Units
 -----
@@ -379,5 +381,9 @@ Sizing
 
 COMPARE_BYTES is a parameter of the top, planned at 8 and allowed from 4 to
 16. It sets the width of the aligners and comparators of the four lanes and
-the extension step. It is set after the first synthesis to come nearest
-50,000 cells.
+the extension step. It was to be set after the first synthesis to come nearest
+the first estimate of about 50,000 cells, which rested on no RTL. At 16, the
+top of the range, synthesis gives 37,668 cells (run r11), and the clock tree,
+scan, hold and repair buffers and the tap cells bring the final layout to
+45,646 (r11). This is the planned size. The function is unchanged and no logic
+is added to reach a count.
