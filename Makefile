@@ -206,17 +206,83 @@ $(FINAL_DIR)/final.gds: $(FINAL_DIR)/final.odb $(GDS_TECH) $(GDS_CELLS)
 
 gds: $(FINAL_DIR)/final.gds
 
+# VIEWS
+# Abstracts of the final layout for the chip's top level: a LEF, a timing model for each mode and
+# corner, and a table of the pins. They read the final layout as it stands and walk the layout
+# stages only when final.odb is missing, because every layout stamp holds THREADS and a run with
+# other THREADS would redo the whole layout.
+VIEWS_DIR := $(BUILD)/views
+VIEW_MODES := func shift mbist
+VIEW_CORNERS := ss ff
+VIEW_LIBS_ss := $(LIBS)
+VIEW_LIBS_ff := $(FAST_LIBS)
+TIMING_VIEWS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).lib))
+VIEWS := $(VIEWS_DIR)/$(TOP).lef $(TIMING_VIEWS) $(VIEWS_DIR)/$(TOP)_pins.csv
+
+include tools/views.mk
+
+$(VIEWS_DIR)/final.sha: FORCE $(if $(wildcard $(FINAL_DIR)/final.odb),,$(FINAL_DIR)/final.odb)
+	$(call stamp,$(FINAL_DIR)/final.odb $(FINAL_DIR)/final.def $(FINAL_DIR)/final.spef,)
+
+# LEF abstract
+$(VIEWS_DIR)/abstract/inputs.sha: $(VIEWS_DIR)/final.sha FORCE | $(TECH_LEF)
+	$(call stamp,$(VIEWS_DIR)/final.sha $(TECH_LEF) flow/abstract.tcl scripts/abstract_lef.py scripts/def_pins.py tools/pnr_stage.tcl tools/tools.mk tools/views.mk,)
+
+$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/abstract/inputs.sha
+	$(call layout_stage,abstract,$(VIEWS_DIR)/abstract,FLOW_INPUT_DB=$(FINAL_DIR)/final.odb)
+	python3 scripts/abstract_lef.py --lef $(VIEWS_DIR)/abstract/occupied.lef --def $(FINAL_DIR)/final.def \
+	  --tech-lef $(TECH_LEF) -o $@
+
+# Timing models
+# Each mode and corner has a session of its own with that corner's libraries alone, because with
+# several corners loaded the fast model takes the slow clock-to-output. A timing model can count
+# the clock port's driving cell into every arc (about 25 ps on this kit), so each mode's drive.sdc
+# is read without its set_driving_cell lines. set_load stays, since the model writer sets port
+# loads aside and tables every output arc over its load.
+view_mode = $(word 1,$(subst _, ,$*))
+view_corner = $(word 2,$(subst _, ,$*))
+view_sdc = $(foreach part,$(SDC_ORDER),$(if $(filter drive,$(part)),$(VIEWS_DIR)/$*/drive.sdc,constraints/$(view_mode)/$(part).sdc))
+view_env = FLOW_LIBS='$(VIEW_LIBS_$(view_corner))' FLOW_SDC='$(view_sdc)' FLOW_INPUT_DB=$(FINAL_DIR)/final.odb \
+  FLOW_SPEF=$(FINAL_DIR)/final.spef FLOW_VIEW=$@ FLOW_VIEW_NAME=$(TOP)_$* FLOW_VIEW_MODE=$(view_mode) FLOW_VIEW_CORNER=$(view_corner)
+
+$(patsubst $(VIEWS_DIR)/$(TOP)_%.lib,$(VIEWS_DIR)/%/inputs.sha,$(TIMING_VIEWS)): $(VIEWS_DIR)/%/inputs.sha: $(VIEWS_DIR)/final.sha FORCE | $(FAST_LIBS)
+	$(call stamp,$(VIEWS_DIR)/final.sha $(call sdc_files,$(view_mode)) $(VIEW_LIBS_$(view_corner)) flow/setup.tcl flow/timing_model.tcl tools/pnr_stage.tcl tools/tools.mk tools/views.mk,)
+
+$(TIMING_VIEWS): $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/%/inputs.sha
+	sed -e '/^ *set_driving_cell /d' constraints/$(view_mode)/drive.sdc > $(VIEWS_DIR)/$*/drive.sdc
+	$(call layout_stage,timing_model,$(VIEWS_DIR)/$*,$(view_env))
+	@cd $(VIEWS_DIR)/$* && echo "$*: $$(paste timing_model.wns.rpt timing_model.hold.rpt)"
+
+# Pin table
+$(VIEWS_DIR)/pins/inputs.sha: $(VIEWS_DIR)/final.sha FORCE
+	$(call stamp,$(VIEWS_DIR)/final.sha scripts/pin_table.py scripts/def_pins.py,)
+
+$(VIEWS_DIR)/$(TOP)_pins.csv: $(VIEWS_DIR)/pins/inputs.sha
+	python3 scripts/pin_table.py --def $(FINAL_DIR)/final.def -o $@
+
+.PHONY: views views-commit
+views: $(VIEWS)
+
+# Sign-off compares the committed views in views/ with freshly built ones.
+views-commit: $(VIEWS)
+	mkdir -p views
+	cp $(VIEWS) views/
+
 # SIGN-OFF
 # The sign-off tool runs first, since the project's own checks read its extracted parasitics.
 # Both always run; the target fails if either does.
 # SIGNOFF_FLAGS takes --record for a run whose figures go into runs/signoff.csv.
 SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)
+SIGNOFF_VERDICT := $(BUILD)/signoff/$(TOP).verdict
 SIGNOFF_FLAGS ?=
 
-signoff: $(FINAL_DIR)/final.gds
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR); verdict=$$?; \
-	  $(MAKE) -k checks; checks=$$?; \
-	  test $$verdict -eq 0 -a $$checks -eq 0
+# The inputs are stamped before the run and the stamp is kept only if both pass, so that an input
+# edited during the run leaves the stamp stale (see HANDOFF).
+signoff: $(FINAL_DIR)/final.gds views
+	@rm -f $(SIGNOFF_DONE) && mkdir -p $(BUILD)/signoff && $(signoff_inputs) > $(SIGNOFF_DONE).new
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR); echo $$? > $(SIGNOFF_VERDICT)
+	$(MAKE) -k checks; checks=$$?; test "$$(cat $(SIGNOFF_VERDICT))" = 0 -a $$checks -eq 0
+	@mv $(SIGNOFF_DONE).new $(SIGNOFF_DONE)
 
 # OWN CHECKS
 # Scan shift, reset X, power ratios, static shares and clock trees on the netlist of CHECK_STAGE
@@ -287,6 +353,89 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/bench
 
 ci: test-model bench ci-flow
+
+# HANDOFF
+# Views for the chip's integration, from the signed-off database. The sign-off target stamps the
+# content of its inputs when it passes, and the hand-off runs it again only when that stamp is
+# missing or differs from the inputs as they are now.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_MODES := func shift mbist
+SIGNOFF_DONE := $(BUILD)/signoff/$(TOP).done
+SIGNOFF_VERSION := $(shell signoff --version 2>/dev/null)
+
+# The configuration, its includes, the design's sources and benches and every file the
+# configuration names, with the project's own checks that the sign-off target runs as well.
+SIGNOFF_CHECK_FILES = tools/checks.mk tools/netlist_sim.py $(wildcard scripts/check_*.py) scripts/netlist.py \
+  scripts/netlist_run.py scripts/cell_models.py scripts/saif.py scripts/power.tcl scripts/static.tcl \
+  scripts/clock_tree.tcl $(wildcard tests/netlist/*) $(FINAL_DIR)/final.v
+signoff_inputs = python3 scripts/signoff_inputs.py --config $(SIGNOFF_CONFIG) --also $(SIGNOFF_CHECK_FILES) \
+  --setting '$(SIGNOFF_VERSION) $(filter-out --record,$(SIGNOFF_FLAGS))'
+
+HANDOFF_NETLISTS := $(HANDOFF_WORK)/netlists/$(TOP).v $(HANDOFF_WORK)/netlists/$(TOP).pg.v
+HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/$(TOP)_$(mode).sdc)
+HANDOFF_POWER := $(foreach report,summary peak quarter idle,$(HANDOFF_DIR)/power/power_$(report).rpt)
+HANDOFF_FILES := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).pg.v \
+  $(HANDOFF_DIR)/$(TOP)_SS.spef $(HANDOFF_DIR)/$(TOP)_FF.spef $(HANDOFF_SDC) $(HANDOFF_POWER) \
+  $(HANDOFF_DIR)/ir/ir_report.rpt
+
+.PHONY: handoff handoff-views
+handoff: $(HANDOFF_DIR)/README.txt
+
+# The views are built first, since sign-off compares them with the committed ones. A recipe line
+# that names $(MAKE) runs even under make -n, so a dry run only says that sign-off would run.
+$(SIGNOFF_DONE): $(FINAL_DIR)/final.gds views FORCE
+	@$(signoff_inputs) > $@.now || exit 1; \
+	  if cmp -s $@.now $@; then rm $@.now; \
+	  elif [ -n "$(findstring n,$(firstword -$(MAKEFLAGS)))" ]; then rm $@.now; echo "handoff: sign-off would run"; \
+	  else rm $@.now; echo "handoff: the sign-off stamp is missing or stale, so sign-off runs"; $(MAKE) signoff; fi
+
+# Layout
+$(HANDOFF_DIR)/$(TOP).gds: $(SIGNOFF_DONE)
+	@mkdir -p $(@D)
+	cp $(FINAL_DIR)/final.gds $@
+
+$(HANDOFF_NETLISTS) &: $(SIGNOFF_DONE) flow/netlists.tcl
+	@mkdir -p $(HANDOFF_WORK)/netlists
+	$(call layout_stage,netlists,$(HANDOFF_WORK)/netlists,FLOW_INPUT_DB=$(FINAL_DIR)/final.odb)
+
+$(HANDOFF_DIR)/%.v: $(HANDOFF_WORK)/netlists/%.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(TOP)_%.spef: $(SIGNOFF_DONE)
+	@mkdir -p $(@D)
+	cp $(SIGNOFF_DIR)/parasitics/$*.spef $@
+
+handoff-views: views $(SIGNOFF_DONE)
+	@test -n '$(VIEWS)' || { echo "handoff: the views target names no files"; exit 1; }
+	rm -rf $(HANDOFF_DIR)/views && mkdir -p $(HANDOFF_DIR)/views
+	cp $(VIEWS) $(HANDOFF_DIR)/views/
+
+# Constraints
+$(HANDOFF_SDC): $(HANDOFF_DIR)/sdc/$(TOP)_%.sdc: $(SIGNOFF_DONE) $(HANDOFF_WORK)/netlists/$(TOP).v \
+  scripts/handoff_sdc.py scripts/handoff_sdc.tcl
+	@mkdir -p $(@D)
+	@echo "handoff: SDC of mode $*"
+	@python3 scripts/handoff_sdc.py --mode $* --config $(SIGNOFF_CONFIG) --def $(FINAL_DIR)/final.def \
+	  --spef $(SIGNOFF_DIR)/parasitics/SS.spef --liberty $(LIBS) --signoff $(SIGNOFF_DIR) \
+	  --netlist $(HANDOFF_WORK)/netlists/$(TOP).v --work $(HANDOFF_WORK)/sdc --out $@
+
+# Power and drop
+# The activity is that of the power check, which the sign-off target runs on the final netlist.
+$(HANDOFF_POWER) &: $(SIGNOFF_DONE) scripts/power_report.py scripts/power_report.tcl scripts/power.tcl
+	@echo "handoff: power by group and unit"
+	@python3 scripts/power_report.py --checks $(CHECK_WORK)/power --netlist $(FINAL_DIR)/final.v \
+	  --def $(FINAL_DIR)/final.def --spef $(SIGNOFF_DIR)/parasitics/SS.spef --liberty $(LIBS) \
+	  --limits signoff/$(TOP).limits.toml --signoff-report $(SIGNOFF_DIR)/report.json \
+	  --work $(HANDOFF_WORK)/power --out $(HANDOFF_DIR)/power
+
+$(HANDOFF_DIR)/ir/ir_report.rpt: $(SIGNOFF_DONE) scripts/ir_report.py
+	python3 scripts/ir_report.py --signoff $(SIGNOFF_DIR) --def $(FINAL_DIR)/final.def --config $(SIGNOFF_CONFIG) \
+	  --out $@
+
+$(HANDOFF_DIR)/README.txt: handoff-views $(HANDOFF_FILES) scripts/handoff_readme.py
+	python3 scripts/handoff_readme.py --dir $(HANDOFF_DIR) --signoff $(SIGNOFF_DIR) --stamp $(SIGNOFF_DONE) -o $@
 
 # PICTURE
 picture: $(PLACE_DIR)/place.odb
