@@ -72,7 +72,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: FORCE all synth floorplan pdn place cts route eco gds signoff equivalence early check-floorplan ci-flow picture route-picture clean test-model bench ci
+.PHONY: FORCE density all synth floorplan pdn place cts route eco gds signoff equivalence early check-floorplan ci-flow picture route-picture clean test-model bench ci
 
 all: place
 
@@ -436,6 +436,11 @@ $(HANDOFF_DIR)/ir/ir_report.rpt: $(SIGNOFF_DONE) scripts/ir_report.py
 
 $(HANDOFF_DIR)/README.txt: handoff-views $(HANDOFF_FILES) scripts/handoff_readme.py
 	python3 scripts/handoff_readme.py --dir $(HANDOFF_DIR) --signoff $(SIGNOFF_DIR) --stamp $(SIGNOFF_DONE) -o $@
+
+# METAL DENSITY
+# The block is delivered without fill. This reports how far M5 lies below the kit's density rule.
+density: $(FINAL_DIR)/final.gds
+	python3 scripts/metal_density.py --gds $(FINAL_DIR)/final.gds --layer M5
 
 # PICTURE
 picture: $(PLACE_DIR)/place.odb
