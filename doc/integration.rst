@@ -48,8 +48,31 @@ Scan and test
 
 scan_en and scan_mode must be tied to 0 in functional use. There are 16
 chains (scan_in[k] to scan_out[k]), chain 15 in the clk_ring domain, shifted at
-up to 100 MHz with scan_en and scan_mode at 1. MBIST is started and read over
-the register ring.
+up to 100 MHz with scan_en and scan_mode at 1. scan_en is timed in the shift
+mode as a scan input against both shift clocks, with half the shift period
+outside the block, so the tester must change it at least that long before the
+next clock edge. Its tree to every scan-enable and clock-gate test-enable pin
+has +3.65 ns of setup at SS and +14.2 ps of hold at FF (run r12).
+
+MBIST
+-----
+
+MBIST tests all 14 memories at once with March C- and takes at most 2,600
+core cycles. The host:
+
+1. clears CTRL.ENABLE and waits until STATUS.BUSY reads 0;
+2. writes MBIST_CTRL.START = 1 (a start with ENABLE or BUSY set is refused and
+   sets ERROR.MBIST_REFUSED);
+3. polls MBIST_STATUS until DONE is set, and reads PASS and the fail mask
+   (bits 16 to 29, one per memory, in the order of the interface note);
+4. waits for STATUS.INIT to clear, because the head table is cleared again
+   after the test, and sets CTRL.ENABLE again. The writer starts a fresh
+   page.
+
+col_ready stays low while the test runs, and the AXI master is idle. The
+testbench runs this procedure on RTL and on both netlists, once on clean
+memories, where it must pass, and once with a stuck bit planted in transpose
+bank 0's model, where the fail mask must name exactly that memory.
 
 Timing budgets at the pins
 --------------------------
@@ -83,3 +106,197 @@ Power
 Supply comes from M9 bumps at a 50 um pitch, VDD and VSS alternating. The
 block's grid has M8 and M9 straps for power only, and signals stay on M1 to
 M7.
+
+The bumps stand at 25 + 50 i um from the die origin in both directions: VDD in
+the columns at x = 25, 125 and 225 um, VSS at x = 75 and 175 um, and rows at
+y = 25, 75 and 125 um. Under each bump column the block has M9 straps of
+1.9 um, running the full height of the core, centred on the column and 6 um
+either side of it. These are the supply pins of the LEF abstract:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - M9 strap centres (x, um)
+   * - VDD
+     - 19, 25, 31, 119, 125, 131, 219, 225
+   * - VSS
+     - 69, 75, 81, 169, 175, 181
+
+The strap at x = 231 um would pass the core edge and is left out.
+
+Static IR drop is computed from the bump sites inward: each bump feeds its
+straps at three points within its 16 um pad, so the package, the bumps and the
+chip's own grid above M9 are outside the figure. The specification allows 3%
+per rail at 1.25 times peak-workload power, which is held as 2.4% at the
+power of the peak window. Run r12 gives 2.00% on VDD (worst at head bank 0)
+and 1.81% on VSS (worst at transpose bank 0). ``make handoff`` writes the
+worst instances of each rail.
+
+Power in each window, at SS with the sign-off parasitics (run r12), is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - standard cells (mW)
+     - of which clock (mW)
+     - memories, kit Liberty (mW, estimate)
+     - cells against peak
+   * - peak (workload run)
+     - 9.145
+     - 2.124
+     - 26.60
+     - 100%
+   * - quarter load
+     - 3.284
+     - 0.866
+     - 13.84
+     - 35.9%
+   * - idle
+     - 0.483
+     - 0.286
+     - 1.80
+     - 5.3%
+
+Sign-off's own power figure for the peak window is 66.28 mW, of which
+57.12 mW is its estimate for the memories, and the IR drop above uses that
+figure. The hand-off power reports split the standard cells by unit. The
+lz unit (the compressor and its history memories) takes 46% of the
+standard-cell power at peak, and the clock tree 21%.
+
+Metal fill
+----------
+
+The block is delivered without metal fill. The kit's M5 rule asks for 15 to
+90% density in 20 um windows stepped by 10 um. On the final GDS of run r12,
+M5 covers 3.3 to 29.6% of each window, and 152 of the 308 windows lie below
+15% (``make density``). Chip-level fill must cover the block, M5 above all.
+
+Views
+-----
+
+``make views`` builds the abstracts from the final layout into
+``build/views/``, and the committed copies in ``views/`` must equal them (the
+sign-off run compares the two). ``make handoff`` builds everything for the
+chip team into ``build/handoff/``, and reruns sign-off first when its inputs
+have changed since the last run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - notes
+   * - layout
+     - ``plover_spw.gds``
+     - merged with the kit's cells; the memories have no layout in the kit
+   * - LEF abstract
+     - ``views/plover_spw.lef``
+     - size, signal pins, VDD and VSS on the M9 straps, obstructions on M1 to
+       M9 with the pins cut out
+   * - timing models
+     - ``views/plover_spw_MODE_CORNER.lib``
+     - func, shift and mbist at SS and FF, each written with one corner
+       loaded and without the input driving cell
+   * - pin order
+     - ``views/plover_spw_pins.csv``
+     - every port with direction, edge, layer and position
+   * - netlists
+     - ``plover_spw.v``, ``plover_spw.pg.v``
+     - without and with supply pins
+   * - parasitics
+     - ``plover_spw_SS.spef``, ``plover_spw_FF.spef``
+     - the kit has one set of RC rules, so the two hold the same parasitics
+   * - constraints
+     - ``sdc/plover_spw_MODE.sdc``
+     - each mode as sign-off reads it, with the port budgets fixed to a
+       reference register
+   * - power and drop
+     - ``power/``, ``ir/``
+     - peak, quarter and idle windows by group and by unit, and the worst
+       instances of each rail
+
+The timing models are not derated, and the memories in them have their one
+typical view at both corners.
+
+Pin order
+---------
+
+Pins sit on three edges, none on the north edge. The pin table lists each
+edge in order, west and east from bottom to top and south from left to right.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - span (um)
+     - interface
+   * - west
+     - M4
+     - 159
+     - y = 39.8 to 64.4
+     - column stream
+   * - east
+     - M4
+     - 222
+     - y = 2.0 to 68.3
+     - AXI4 write
+   * - south
+     - M5
+     - 81
+     - x = 2.0 to 227.7
+     - ring at x = 72.3 to 77.5, clocks, resets, scan_en and scan_mode at
+       x = 74.7 to 117.1, scan_out at x = 175.9 to 178.2, scan_in along the
+       edge
+
+Clock insertion
+---------------
+
+The port budgets count from the mean clock arrival at the block's
+registers, so the top must balance its tree to that mean. The insertion delay
+from each clock port to the register clock pins, on the final layout with
+extracted parasitics (own clock check, run r12), is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - earliest (ps)
+     - mean (ps)
+     - latest (ps)
+   * - clk_core
+     - SS
+     - 335.9
+     - 375.9
+     - 416.2
+   * - clk_core
+     - FF
+     - 175.3
+     - 199.4
+     - 223.7
+   * - clk_ring
+     - SS
+     - 104.8
+     - 113.4
+     - 122.5
+   * - clk_ring
+     - FF
+     - 55.0
+     - 59.7
+     - 64.6
+
+Estimates
+---------
+
+* The memories have a typical timing view only, used at SS and FF with twice
+  the cell derate, so every path through them is an estimate. This includes
+  the worst functional path (head bank 0 to chain bank 1) and hold at FF.
+* Memory power is an estimate: the kit's Liberty in the power reports, and
+  the specification's full-access figures (3 mW per 256x128, 2 mW per 256x64
+  and 1.5 mW per 128x64) in sign-off. The IR drop rests on it.
+* The kit has no antenna rules and no LVS deck. Sign-off traced the GDS's
+  metal and vias to the cells' pins and extracted no device.
