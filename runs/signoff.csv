@@ -1,6 +1,6 @@
 name,figure,value
-plover_spw,bench_idle_end_ns,6670.44
-plover_spw,bench_idle_start_ns,2226.44
+plover_spw,bench_idle_end_ns,7455.92
+plover_spw,bench_idle_start_ns,3011.92
 plover_spw,bench_page_cycles,1271
 plover_spw,bench_peak_end_ns,16400.6
 plover_spw,bench_peak_start_ns,10032.3
@@ -10,12 +10,12 @@ plover_spw,cell_area_um2,7091.26
 plover_spw,core_area_um2,34145.2
 plover_spw,die_area_um2,35792.6
 plover_spw,excepted_endpoints,1724
-plover_spw,exceptions,31
-plover_spw,hold_slack_ns,0.016471
+plover_spw,exceptions,30
+plover_spw,hold_slack_ns,0.014176
 plover_spw,max_delays_ns,9.111
 plover_spw,period_ns,1.111
 plover_spw,power_mw,66.2779
 plover_spw,setup_slack_ns,0.014256
 plover_spw,synth_cells,37668
-plover_spw,timed_endpoints,61744
+plover_spw,timed_endpoints,71346
 plover_spw,wire_length_um,385709
