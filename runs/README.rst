@@ -42,11 +42,15 @@ leave out filler cells.
      - `centred M9 straps and the area for the fixed outline <r10_outline.rst>`_
    * - r11
      - `fixed outline, make signoff from a clean build, recorded <r11_signoff.rst>`_
+   * - r12
+     - `closure under the fixed outline, scan-enable tree timed, recorded <r12_signoff.rst>`_
+   * - r13
+     - `release 1.0 <r13_release.rst>`_
    * - checks
      - `the own checks on bad inputs <own_checks_bad_inputs.rst>`_
 
 ``place.png`` shows the placement of r11 (``make picture``), and ``route.png``
-the signal routing of r11 (``make route-picture``). r08 gives no cell figures,
-since its record kept none. For r09 to r11 the timing figures are the flow's
+the signal routing of r11 (``make route-picture``). r12's and r13's layouts are the same.
+r08 gives no cell figures, since its record kept none. For r09 to r13 the timing figures are the flow's
 own on the final layout (ECO stage, extracted); the sign-off figures are in
 their records and in ``signoff.csv``.

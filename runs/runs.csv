@@ -9,3 +9,5 @@ r08,a6b394d,route,21.0,0.0,-15.5,,0,,,
 r09,627abd1,final,5.8,0.0,15.1,,0,46773,7244.8,0.4
 r10,627abd1,final,0.4,0.0,15.3,0.0985,0,46786,7242.9,0.4
 r11,627abd1,final,12.0,0.0,16.9,0.0996,0,45646,7091.3,0.5
+r12,627abd1,final,12.0,0.0,16.9,0.0996,0,45646,7091.3,0.5
+r13,627abd1,final,12.0,0.0,16.9,0.0996,0,45646,7091.3,0.5
