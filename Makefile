@@ -6,6 +6,7 @@ COMPARE_BYTES ?=
 PARAMETERS := $(if $(COMPARE_BYTES),COMPARE_BYTES=$(COMPARE_BYTES))
 
 include tools/tools.mk
+include tools/proofs.mk
 
 # KIT
 FLOW_HOME ?= /opt/orfs/flow
@@ -72,7 +73,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: FORCE density all synth floorplan pdn place cts route eco gds signoff equivalence early check-floorplan ci-flow picture route-picture clean test-model bench ci
+.PHONY: FORCE density mutant-proofs all synth floorplan pdn place cts route eco gds signoff equivalence early check-floorplan ci-flow picture route-picture clean test-model bench ci
 
 all: place
 
@@ -436,6 +437,13 @@ $(HANDOFF_DIR)/ir/ir_report.rpt: $(SIGNOFF_DONE) scripts/ir_report.py
 
 $(HANDOFF_DIR)/README.txt: handoff-views $(HANDOFF_FILES) scripts/handoff_readme.py
 	python3 scripts/handoff_readme.py --dir $(HANDOFF_DIR) --signoff $(SIGNOFF_DIR) --stamp $(SIGNOFF_DONE) -o $@
+
+# MUTANT PROOFS
+# Equivalence of the mutated RTL with the RTL for the mutants that survive every bench. The work
+# folder lies under /var/tmp, because the prover refuses a path through a symbolic link.
+PROOF_WORK ?= /var/tmp/plover_spw_mutant_proofs
+mutant-proofs:
+	$(MUTANT_PROOFS) $(PROOF_WORK)
 
 # METAL DENSITY
 # The block is delivered without fill. This reports how far M5 lies below the kit's density rule.

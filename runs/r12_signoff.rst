@@ -157,22 +157,51 @@ The draw is r11's. Three mutants had a new test that fails on them:
 * 18, an inverted MBIST compare enable in transpose bank 0's wrapper: MBIST
   misses the planted stuck bit and the fail mask reads 0.
 
-Three survive, each without a test that fails on it:
+Three survive the benches:
 
 * 7, the holding term of u_pack.busy stuck at 0. The new directed phase of the
   idle run reads STATUS.BUSY = 1 while the packer holds the held page's last
-  sequences, and passes with the mutant too, since the lz unit's busy stays
-  high while the page is in flight and u_axi_wr's while it is open. A probe
-  over all twelve bench runs found no cycle in which the packer alone held
-  data.
-* 26 and 97: see the proofs below.
+  sequences, and passes with the mutant too, because the lz unit and
+  u_axi_wr are busy then as well. A probe over all twelve bench runs found no
+  cycle in which the packer alone held data, which does not show that there
+  is none (see Proofs).
+* 26 and 97, which are proved equivalent below.
 
 Proofs
 ------
 
-The equivalence runs for 26, 97 and 7 (the mutated RTL against the RTL, from
-reset) had not ended when this record was first written, so none of the
-three counts as proved here.
+``make mutant-proofs`` (``tools/mutant_proofs.py``) runs the equivalence
+checker on the RTL against a copy with one mutation, from reset, in both
+directions. Its result::
+
+    97  unit spw_mbist                         EQUIVALENT  [3 s]
+    26  scope u_read+u_row_asm                 EQUIVALENT  [10 s]
+     7  block plover_spw                       UNDECIDED: no answer within the budget  [949 s]
+   3 mutants, 1 ended without an answer
+
+* 97 is equivalent at u_mbist with every input free: issue_q is set only
+  together with run_q, and run_q clears only once issue_q is low, so
+  ``run_q & issue_q`` equals issue_q from reset on.
+* 26 differs at the transpose read-out alone. After reset, op2 and dlast2
+  hold power-up values that the reset cycle loads into stage 3, so the mutant
+  drives rw_last and rw_flush high while rw_valid is low. The row assembler
+  reads both only with ``rw_valid & rw_ready``, and with it wired in (all
+  other inputs free) the mutant is equivalent. The proof uses hints that
+  eqcheck checks (at each stage a valid last word is a data word), and reads
+  each clock gate as the enable of its flip-flops, which eqcheck proved of
+  both netlists first.
+* 7 ended without an answer at the whole block, so it is not proved and
+  stays a survivor. Reading the RTL leaves one window open: when the packer
+  takes the decision that ends a very small page while u_axi_wr is idle, the
+  row assembler and the lz unit may go idle while the packer's emitter still
+  holds the page and its sequence queue is empty. The mutant's STATUS.BUSY
+  would then read 0 for about a cycle, and a START of MBIST or a schema
+  write landing in that cycle would be accepted. No bench run aims at that
+  cycle, and it has not been simulated.
+
+Two observable mutations of the same lines (issue_q stuck at 1 in u_mbist,
+and OP_MAP in place of OP_DATA with 26's hints) end NOT EQUIVALENT with a
+trace (``--demo``), so the runs can fail.
 
 Not checked
 -----------
