@@ -9,3 +9,7 @@ PNR_CHECKS_timing_model =
 # stops a --no-guess run. Those of the modes bound the synchronized crossings between the two
 # clocks inside the block, from register to register, where no arc of a port runs.
 PNR_ALLOW_timing_model = LPN-0006
+
+# write_timing_model in 0.25.0 derates the port checks but writes the clock-to-output and clock
+# tree arcs with plain delays, which flow/timing_model.tcl scales afterwards. It writes the same
+# model with or without driving cells on the ports, so they change only the session's own slack.
