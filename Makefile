@@ -208,66 +208,81 @@ $(FINAL_DIR)/final.gds: $(FINAL_DIR)/final.odb $(GDS_TECH) $(GDS_CELLS)
 gds: $(FINAL_DIR)/final.gds
 
 # VIEWS
-# Abstracts of the final layout for the chip's top level: a LEF, a timing model for each mode and
+# Abstracts of a final layout for the chip's top level: a LEF, a timing model for each mode and
 # corner, and a table of the pins. They read the final layout as it stands and walk the layout
-# stages only when final.odb is missing, because every layout stamp holds THREADS and a run with
-# other THREADS would redo the whole layout.
-VIEWS_DIR := $(BUILD)/views
+# stages only when 1.0's final.odb is missing, because every layout stamp holds THREADS and a run
+# with other THREADS would redo the whole layout.
 VIEW_MODES := func shift mbist
 VIEW_CORNERS := ss ff
 VIEW_LIBS_ss := $(LIBS)
 VIEW_LIBS_ff := $(FAST_LIBS)
-TIMING_VIEWS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).lib))
-VIEWS := $(VIEWS_DIR)/$(TOP).lef $(TIMING_VIEWS) $(VIEWS_DIR)/$(TOP)_pins.csv
 
 include tools/views.mk
 
-$(VIEWS_DIR)/final.sha: FORCE $(if $(wildcard $(FINAL_DIR)/final.odb),,$(FINAL_DIR)/final.odb)
-	$(call stamp,$(FINAL_DIR)/final.odb $(FINAL_DIR)/final.def $(FINAL_DIR)/final.spef,)
-
-# LEF abstract
-$(VIEWS_DIR)/abstract/inputs.sha: $(VIEWS_DIR)/final.sha FORCE | $(TECH_LEF)
-	$(call stamp,$(VIEWS_DIR)/final.sha $(TECH_LEF) flow/abstract.tcl scripts/abstract_lef.py scripts/def_pins.py tools/pnr_stage.tcl tools/tools.mk tools/views.mk,)
-
-$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/abstract/inputs.sha
-	$(call layout_stage,abstract,$(VIEWS_DIR)/abstract,FLOW_INPUT_DB=$(FINAL_DIR)/final.odb)
-	python3 scripts/abstract_lef.py --lef $(VIEWS_DIR)/abstract/occupied.lef --def $(FINAL_DIR)/final.def \
-	  --tech-lef $(TECH_LEF) -o $@
-
-# Timing models
+# Timing model sessions
 # Each mode and corner has a session of its own with that corner's libraries alone, because with
-# several corners loaded the fast model takes the slow clock-to-output. A timing model can count
-# the clock port's driving cell into every arc (about 25 ps on this kit), so each mode's drive.sdc
-# is read without its set_driving_cell lines. set_load stays, since the model writer sets port
-# loads aside and tables every output arc over its load.
+# several corners loaded the fast model takes the slow clock-to-output. The session reads the mode's
+# constraints with their derates, memories' included, and with their port loads. Only the data
+# ports keep their driving cell. The clock ports get none, because a model writer can count it into
+# every arc (about 25 ps on this kit), which makes hold at the top look better than it is.
 view_mode = $(word 1,$(subst _, ,$*))
 view_corner = $(word 2,$(subst _, ,$*))
-view_sdc = $(foreach part,$(SDC_ORDER),$(if $(filter drive,$(part)),$(VIEWS_DIR)/$*/drive.sdc,constraints/$(view_mode)/$(part).sdc))
-view_env = FLOW_LIBS='$(VIEW_LIBS_$(view_corner))' FLOW_SDC='$(view_sdc)' FLOW_INPUT_DB=$(FINAL_DIR)/final.odb \
-  FLOW_SPEF=$(FINAL_DIR)/final.spef FLOW_VIEW=$@ FLOW_VIEW_NAME=$(TOP)_$* FLOW_VIEW_MODE=$(view_mode) FLOW_VIEW_CORNER=$(view_corner)
+view_sdc = $(foreach part,$(SDC_ORDER),$(if $(filter drive,$(part)),$(1)/$*/drive.sdc,constraints/$(view_mode)/$(part).sdc))
+view_env = FLOW_LIBS='$(VIEW_LIBS_$(view_corner))' FLOW_SDC='$(call view_sdc,$(2))' FLOW_INPUT_DB=$(1)/final.odb \
+  FLOW_SPEF=$(1)/final.spef FLOW_VIEW=$@ FLOW_VIEW_NAME=$(TOP)_$* FLOW_VIEW_MODE=$(view_mode) FLOW_VIEW_CORNER=$(view_corner)
 
-$(patsubst $(VIEWS_DIR)/$(TOP)_%.lib,$(VIEWS_DIR)/%/inputs.sha,$(TIMING_VIEWS)): $(VIEWS_DIR)/%/inputs.sha: $(VIEWS_DIR)/final.sha FORCE | $(FAST_LIBS)
-	$(call stamp,$(VIEWS_DIR)/final.sha $(call sdc_files,$(view_mode)) $(VIEW_LIBS_$(view_corner)) flow/setup.tcl flow/timing_model.tcl tools/pnr_stage.tcl tools/tools.mk tools/views.mk,)
+# View rules for one layout: $(1) target, $(2) layout folder with final.odb, final.def and
+# final.spef, $(3) view folder, $(4) folder of the committed copies. The target $(1) builds the
+# views, $(1)-commit copies them, and $($(1)_FILES) lists them. The content stamps run under
+# make -n as well, so that a dry run lists only the views that would be built again.
+define view_rules
+$(1)_TIMING := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(3)/$(TOP)_$(mode)_$(corner).lib))
+$(1)_FILES := $(3)/$(TOP).lef $$($(1)_TIMING) $(3)/$(TOP)_pins.csv
 
-$(TIMING_VIEWS): $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/%/inputs.sha
-	sed -e '/^ *set_driving_cell /d' constraints/$(view_mode)/drive.sdc > $(VIEWS_DIR)/$*/drive.sdc
-	$(call layout_stage,timing_model,$(VIEWS_DIR)/$*,$(view_env))
-	@cd $(VIEWS_DIR)/$* && echo "$*: $$(paste timing_model.wns.rpt timing_model.hold.rpt)"
+$(3)/final.sha: FORCE $(if $(wildcard $(2)/final.odb),,$(2)/final.odb)
+	+$$(call stamp,$(2)/final.odb $(2)/final.def $(2)/final.spef,)
+
+# LEF abstract
+$(3)/abstract/inputs.sha: $(3)/final.sha FORCE | $(TECH_LEF)
+	+$$(call stamp,$(3)/final.sha $(TECH_LEF) flow/abstract.tcl scripts/abstract_lef.py scripts/def_pins.py tools/pnr_stage.tcl tools/tools.mk tools/views.mk,)
+
+$(3)/$(TOP).lef: $(3)/abstract/inputs.sha
+	$$(call layout_stage,abstract,$(3)/abstract,FLOW_INPUT_DB=$(2)/final.odb)
+	python3 scripts/abstract_lef.py --lef $(3)/abstract/occupied.lef --def $(2)/final.def \
+	  --tech-lef $(TECH_LEF) -o $$@
+
+# Timing models
+# The copy of drive.sdc moves its driving cell off the clock ports, and stops where a
+# set_driving_cell line is written in another form and might still reach them.
+$$(patsubst $(3)/$(TOP)_%.lib,$(3)/%/inputs.sha,$$($(1)_TIMING)): $(3)/%/inputs.sha: $(3)/final.sha FORCE | $(FAST_LIBS)
+	+$$(call stamp,$(3)/final.sha $$(call sdc_files,$$(view_mode)) $$(VIEW_LIBS_$$(view_corner)) flow/setup.tcl flow/timing_model.tcl tools/pnr_stage.tcl tools/tools.mk tools/views.mk,)
+
+$$($(1)_TIMING): $(3)/$(TOP)_%.lib: $(3)/%/inputs.sha
+	sed -e '/^ *set_driving_cell /s/\[all_inputs\]/[all_inputs -no_clocks]/' constraints/$$(view_mode)/drive.sdc > $(3)/$$*/drive.sdc
+	@if grep '^ *set_driving_cell ' $(3)/$$*/drive.sdc | grep -q -v -e '-no_clocks'; then \
+	  echo "views: constraints/$$(view_mode)/drive.sdc may give a clock port a driving cell"; exit 1; fi
+	$$(call layout_stage,timing_model,$(3)/$$*,$$(call view_env,$(2),$(3)))
+	@cd $(3)/$$* && echo "$$*: $$$$(paste timing_model.wns.rpt timing_model.hold.rpt)"
 
 # Pin table
-$(VIEWS_DIR)/pins/inputs.sha: $(VIEWS_DIR)/final.sha FORCE
-	$(call stamp,$(VIEWS_DIR)/final.sha scripts/pin_table.py scripts/def_pins.py,)
+$(3)/pins/inputs.sha: $(3)/final.sha FORCE
+	+$$(call stamp,$(3)/final.sha scripts/pin_table.py scripts/def_pins.py,)
 
-$(VIEWS_DIR)/$(TOP)_pins.csv: $(VIEWS_DIR)/pins/inputs.sha
-	python3 scripts/pin_table.py --def $(FINAL_DIR)/final.def -o $@
+$(3)/$(TOP)_pins.csv: $(3)/pins/inputs.sha
+	python3 scripts/pin_table.py --def $(2)/final.def -o $$@
 
-.PHONY: views views-commit
-views: $(VIEWS)
+.PHONY: $(1) $(1)-commit
+$(1): $$($(1)_FILES)
 
-# Sign-off compares the committed views in views/ with freshly built ones.
-views-commit: $(VIEWS)
-	mkdir -p views
-	cp $(VIEWS) views/
+$(1)-commit: $$($(1)_FILES)
+	mkdir -p $(4)
+	cp $$($(1)_FILES) $(4)/
+endef
+
+# 1.0's views. Sign-off compares the committed copies in views/ with freshly built ones.
+VIEWS_DIR := $(BUILD)/views
+$(eval $(call view_rules,views,$(FINAL_DIR),$(VIEWS_DIR),views))
+VIEWS := $(views_FILES)
 
 # SIGN-OFF
 # The sign-off tool runs first, since the project's own checks read its extracted parasitics.

@@ -159,11 +159,106 @@ Power in each window, at SS with the sign-off parasitics (run r12), is:
      - 1.80
      - 5.3%
 
-Sign-off's own power figure for the peak window is 66.28 mW, of which
-57.12 mW is its estimate for the memories, and the IR drop above uses that
-figure. The hand-off power reports split the standard cells by unit. The
-lz unit (the compressor and its history memories) takes 46% of the
-standard-cell power at peak, and the clock tree 21%.
+Sign-off's power for the peak window of its own bench run (10.03 to
+16.40 us of the workload test) is 66.28 mW on the 1.0 database. It is the
+Liberty power of every instance, 36.28 mW, of which 27.12 mW is in the 14
+memories, plus the specification's full-access estimates for the memories
+(3 mW per 256x128, 2 mW per 256x64 and 1.5 mW per 128x64, 30.0 mW in all),
+which sign-off adds to each memory's Liberty power. The memories therefore
+count 57.12 mW, exactly 27.12 + 30.0 mW, so their power is counted once from
+the kit's Liberty and once as the estimate. The IR drop above is computed
+from that power and is conservative. The hand-off reports take their
+activity from the project's own power check rather than from sign-off's
+bench window, and give 26.60 mW of Liberty power for the memories at peak.
+
+The hand-off power reports split the standard cells by unit. The lz unit
+(the compressor and its history memories) takes 46% of the standard-cell
+power at peak, and the clock tree 21%.
+
+Placement on the bump grid
+--------------------------
+
+The straps and sign-off's bump sources sit at fixed offsets from the block's
+origin, so every instance must be placed where the chip's bumps fall on them.
+Because VDD and VSS alternate by column, a VDD column repeats every 100 um.
+The rule is that the block's point (25, 25) um, in the orientation of the
+instance, must lie on a VDD bump column and on a bump row. Every bump then
+meets the block where the bump sites above place it, and the IR figure holds
+for the instance.
+
+The origin is the lower-left corner of the placed outline, as DEF places
+it. For a grid whose VDD columns lie at chip x = 100k um and whose rows lie
+at chip y = 50m um (k, m whole numbers) the origins are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - orientation
+     - origin x (um)
+     - origin y (um)
+   * - R0
+     - 75 + 100k
+     - 25 + 50m
+   * - MX
+     - 75 + 100k
+     - 19.48 + 50m
+   * - MY
+     - 94.852 + 100k
+     - 25 + 50m
+   * - R180
+     - 94.852 + 100k
+     - 19.48 + 50m
+
+The mirrored offsets follow from the die size (230.148 x 155.520 um). A
+mirror keeps the straps upright and the VDD and VSS columns 50 um apart, so
+all four orientations align. R90, R270, MXR90 and MYR90 turn the straps
+across the bump columns, where they would meet VDD and VSS bumps alike, and
+must not be used. On a grid with another origin, its column and row offsets
+are added to the table.
+
+An example for the eight instances, in two rows whose south edges (ring,
+clocks, resets and scan) face a 50 um channel, with 69.852 um between
+neighbours in a row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - origin x (um)
+     - origin y (um)
+     - orientation
+   * - u_spw0
+     - 75
+     - 19.48
+     - MX
+   * - u_spw1
+     - 375
+     - 19.48
+     - MX
+   * - u_spw2
+     - 675
+     - 19.48
+     - MX
+   * - u_spw3
+     - 975
+     - 19.48
+     - MX
+   * - u_spw4
+     - 75
+     - 225
+     - R0
+   * - u_spw5
+     - 375
+     - 225
+     - R0
+   * - u_spw6
+     - 675
+     - 225
+     - R0
+   * - u_spw7
+     - 975
+     - 225
+     - R0
 
 Metal fill
 ----------
@@ -198,7 +293,8 @@ have changed since the last run.
    * - timing models
      - ``views/plover_spw_MODE_CORNER.lib``
      - func, shift and mbist at SS and FF, each written with one corner
-       loaded and without the input driving cell
+       loaded, derated as the constraints, and with a driving cell on the
+       data inputs only
    * - pin order
      - ``views/plover_spw_pins.csv``
      - every port with direction, edge, layer and position
@@ -217,8 +313,116 @@ have changed since the last run.
      - peak, quarter and idle windows by group and by unit, and the worst
        instances of each rail
 
-The timing models are not derated, and the memories in them have their one
-typical view at both corners.
+Timing models
+-------------
+
+Each model is written with the constraints of its mode and their derates
+(the memories' doubled cell derate included), with the driving cell on the
+data inputs and the load on the outputs that Timing budgets at the pins
+gives. The memories have their one typical view at both corners. The clock ports have no driving cell
+while the model is written, because the model writer can count it into every
+arc (about 25 ps), which would make hold at the top look better than it is.
+The chip's own clock driver is timed at the top. The model writer derates
+the port checks itself, and the clock-to-output and clock tree arcs are then
+scaled by the constraints' design-wide derate.
+
+We placed each model alone in a wrapper with the port constraints of its
+mode: the same driving cell on every input, the clock ports included, the
+same loads, and every port budget counted from the clock arrival at
+sign-off's reference register. Worst slack at a few ports in the functional
+mode, from the 1.0 database, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - corner
+     - setup, sign-off
+     - setup, model
+     - hold, sign-off
+     - hold, model
+   * - col_valid
+     - SS
+     - 27.4
+     - 26.4
+     - 54.7
+     - 55.0
+   * - col_ready
+     - SS
+     - 160.7
+     - 157.6
+     - 164.1
+     - 165.4
+   * - axi_awready
+     - SS
+     - 158.6
+     - 155.2
+     - 82.3
+     - 82.7
+   * - axi_wready
+     - SS
+     - 98.3
+     - 95.6
+     - 82.9
+     - 80.6
+   * - axi_awvalid
+     - SS
+     - 322.6
+     - 313.7
+     - 205.4
+     - 212.7
+   * - ring_in_valid
+     - SS
+     - 3825.4
+     - 3825.0
+     - 64.1
+     - 64.4
+   * - col_valid
+     - FF
+     - 186.7
+     - 187.2
+     - 26.9
+     - 26.1
+   * - col_ready
+     - FF
+     - 272.8
+     - 270.7
+     - 73.0
+     - 74.7
+   * - axi_awready
+     - FF
+     - 383.8
+     - 383.1
+     - 35.6
+     - 34.3
+   * - axi_wready
+     - FF
+     - 339.4
+     - 339.4
+     - 37.6
+     - 35.0
+   * - axi_awvalid
+     - FF
+     - 464.1
+     - 459.1
+     - 93.8
+     - 98.2
+   * - ring_in_valid
+     - FF
+     - 3897.2
+     - 3897.1
+     - 25.2
+     - 25.1
+
+The inputs agree within 4 ps. At the outputs the model reads up to 9 ps less
+setup and up to 7 ps more hold than sign-off. In the wrapper the clock driver
+sees only the model's pin capacitance and is 6 to 7 ps faster than in
+sign-off, where it also drives the port's wire, while the model's
+clock-to-output arcs grow with the clock slew at the port faster than the
+block's tree does (8 ps at FF and 16 ps at SS at the slew of that driver).
+The shift and MBIST models differ from sign-off within the same bounds. A
+chip-level hold check on paths that start at the block's outputs must
+therefore keep 8 ps in hand.
 
 Pin order
 ---------
@@ -295,8 +499,9 @@ Estimates
 * The memories have a typical timing view only, used at SS and FF with twice
   the cell derate, so every path through them is an estimate. This includes
   the worst functional path (head bank 0 to chain bank 1) and hold at FF.
-* Memory power is an estimate: the kit's Liberty in the power reports, and
-  the specification's full-access figures (3 mW per 256x128, 2 mW per 256x64
-  and 1.5 mW per 128x64) in sign-off. The IR drop rests on it.
+* Memory power is an estimate: the kit's Liberty alone in the hand-off power
+  reports, and the kit's Liberty plus the specification's full-access figures
+  in sign-off (see Power). The IR drop rests on the sign-off figure and is
+  conservative.
 * The kit has no antenna rules and no LVS deck. Sign-off traced the GDS's
   metal and vias to the cells' pins and extracted no device.
