@@ -199,3 +199,54 @@ listed in tb/pending and in the README.
      - minor
      - col_ready does not depend on ENABLE. ENABLE holds the AXI writes.
      - core_reset (beat accepted at R+3)
+
+Release 1.1 change review
+-------------------------
+
+Release 1.1 adds the AXI_ATTR register (see the interface note, section
+Registers) as a functional ECO on the routed 1.0 database. The RTL and bench
+changes are patches on a copy of the 1.0 sources, which stay as signed off.
+The change was reviewed the same way, and E1 to E3 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - E1
+     - The AWCACHE and AWPROT port buffers move from tie cells to new
+       flip-flops, and the read mux, address decode and ERROR.LOCKED take new
+       logic. Cells of 1.0 are removed and 14 sinks join the clock tree, so a
+       frozen comparison that keeps placement and clock tree without
+       exceptions fails. Logic and netlist cannot be kept once registers are
+       added.
+     - medium
+     - The ECO's sign-off keeps ports, pins, pin order, outline, placement and
+       clock tree. The swept gates and the new flip-flops are listed as
+       exceptions, with the reason. The port buffers leave tie nets that other
+       constant outputs share, so no tie cell is left unloaded or removed.
+       Logic and netlist are not kept.
+     - frozen check of the ECO's sign-off
+   * - E2
+     - The bench already has twelve runs, the specification's limit, so a new
+       run fails the bench check, and a new plusarg renames a run that the
+       planted fault and the power windows refer to. Left as it is, the bench
+       expects 0x12 to be unlisted and fails every AWCACHE but 0011.
+     - medium
+     - New cases go into the existing runs through their case files, and
+       every plusarg stays. The unlisted probe moves to 0x13. The AXI monitor
+       compares each burst with the value last written to AXI_ATTR.
+     - all twelve runs of the ECO bench on the RTL and both netlists; errors
+       (probe at 0x13)
+   * - E3
+     - With the writer disabled the host writes AXI_ATTR = 0x4, and every
+       later burst carries AWCACHE 0100, a code that AXI4 reserves.
+     - low
+     - AXI_ATTR reads back as written, and AWCACHE bits 3:2 are sent as 0
+       while bit 1 is 0.
+     - random and random +seed=2 (reserved codes written, read back and
+       checked on every burst)

@@ -7,6 +7,10 @@ of 8 KiB slots in card DRAM over an AXI4 write master. Configuration and status
 are reached over the chip's register ring. This note gives everything that is
 seen at the ports and registers. All multi-byte fields are little-endian.
 
+Release 1.1 differs from release 1.0 in one register, AXI_ATTR, which sets the
+AXI cache and protection attributes. Where the two releases differ, the text
+below says so, and the rest holds for both.
+
 Ports
 -----
 
@@ -167,19 +171,24 @@ What each reset does:
    * - reset
      - effect
    * - rst_core_n alone
-     - clears the writer, the registers (they return to their reset values),
-       the transpose, assembler, compressor and packer. The page in progress is
-       dropped and never gets a header. The AXI master first drains (below)
-       and resets after it. The ring node keeps forwarding and answers requests
-       for the registers with status ERROR while the core is in reset.
+     - clears the writer, the registers (they return to their reset values,
+       AXI_ATTR to 0x3), the transpose, assembler, compressor and packer. The
+       page in progress is dropped and never gets a header. The AXI master
+       first drains (below) and resets after it. An address that the drain
+       holds keeps the attributes it was loaded with. The ring node keeps
+       forwarding and answers requests for the registers with status ERROR
+       while the core is in reset.
    * - rst_cold_n
-     - everything that rst_core_n clears, and the AXI master at once without a
-       drain: AWVALID and WVALID are low from A+3 on. Use it at power-up and
-       whenever the AXI fabric is reset, since the fabric then owes no response.
+     - everything that rst_core_n clears (AXI_ATTR returns to 0x3), and the
+       AXI master at once without a drain: AWVALID and WVALID are low from A+3
+       on. Use it at power-up and whenever the AXI fabric is reset, since the
+       fabric then owes no response.
    * - rst_ring_n alone
-     - clears the ring node only. Writer traffic and registers are unaffected.
-       A request that the node had handed to the registers completes in the
-       registers, and its response is lost.
+     - clears the ring node only. Writer traffic and registers are unaffected,
+       and AXI_ATTR keeps its value. A request that the node had handed to the
+       registers completes in the registers, and its response is lost.
+   * - MBIST (not a reset)
+     - leaves every register as it was, AXI_ATTR included (see MBIST).
 
 After a core or cold reset the head table is cleared (128 cycles), so the first
 page is compressed from an empty history. The input side accepts beats during
@@ -192,7 +201,7 @@ The AXI master drains before its own reset takes effect, since AXI cannot
 abandon a transfer:
 
 * an AWVALID that is high stays high until it is accepted, with the same
-  address;
+  address and the same AWCACHE and AWPROT;
 * a W beat that is already offered (WVALID high) is held unchanged until it is
   accepted, data and strobes included;
 * every later beat of a burst whose address was offered is sent with
@@ -209,7 +218,10 @@ completes each offered handshake within T cycles, the drain ends within
 69 x (T + 1) + 8 cycles of the edge A+3. STATUS.DRAIN is high while it runs.
 If the core reset is released before the drain ends, the writer stays idle
 (the registers are at their reset values, so ENABLE is 0) and the drain goes
-on.
+on. AXI_ATTR then already reads 0x3, while an address still held by the drain
+carries the attributes it was loaded with before the reset. STATUS.BUSY is set
+while the drain runs, so a write to a locked register, AXI_ATTR included, is
+refused until the drain has ended.
 
 Column stream
 -------------
@@ -377,10 +389,18 @@ AXI4 write master
      - INCR
    * - awlen
      - 0 to 7
-   * - awlock, awprot
+   * - awlock
      - 0
    * - awcache
-     - 0011 (bufferable, modifiable)
+     - AXI_ATTR.CACHE, reserved codes masked as given under Registers
+       (release 1.0: always 0011, bufferable and modifiable)
+   * - awprot
+     - AXI_ATTR.PROT (release 1.0: always 000)
+
+The address register loads AWCACHE and AWPROT together with the address of
+every burst, data and header bursts alike, so each burst carries the
+attributes that AXI_ATTR held when its address was loaded. AXI_ATTR is locked
+while ENABLE or BUSY is set, so all bursts of a page carry the same attributes.
 
 A page's sequences are written from offset 16 in bursts of up to eight beats
 that never cross a 128-byte boundary, so no burst crosses 4 KiB. A burst's
@@ -434,15 +454,16 @@ ring_id, same address and tag, read data or 0) goes into the first empty slot
 that reaches the node after the registers answer. A request that is passed when
 the core reset falls, and not answered, ends with status ERROR and is never
 carried out after the reset. A read or write of an address that the map below
-does not list gets status BAD_ADDRESS. Packets of type response, and requests
-for other nodes, are forwarded.
+does not list gets status BAD_ADDRESS. The first such address is 0x13 (0x12 in
+release 1.0). Packets of type response, and requests for other nodes, are
+forwarded.
 
 Registers
 ---------
 
 32-bit registers at word addresses. Bits not listed read 0 and ignore writes.
-Schema, base and slot registers ignore writes while CTRL.ENABLE or STATUS.BUSY
-is set.
+Schema, base, slot and AXI_ATTR registers ignore writes while CTRL.ENABLE or
+STATUS.BUSY is set, and such a write sets ERROR.LOCKED.
 
 .. list-table::
    :header-rows: 1
@@ -533,6 +554,14 @@ is set.
      - RO
      - 0
      - [0] RUNNING, [1] DONE, [2] PASS, [29:16] fail mask
+   * - 0x12
+     - AXI_ATTR (new in release 1.1, unlisted in 1.0)
+     - RW
+     - 0x3
+     - [3:0] CACHE, [6:4] PROT, sent with every burst (see AXI4 write
+       master). Locked like SCHEMA. Reads back as written, but while CACHE
+       bit 1 is 0, AWCACHE bits 3:2 are sent as 0, because AXI4 reserves
+       those codes (0x4 reads back 0x4 and the bursts carry AWCACHE 0000).
 
 Where a ring write and the hardware meet on one register, the outcome is this:
 a write to ERROR clears only the bits written as 1, and a bit set by the
@@ -570,7 +599,8 @@ each failing memory:
 
 DONE and PASS stay until the next START or reset. After the test the head
 table is cleared again (STATUS.INIT) and the writer starts a fresh page. The
-test takes 2,600 cycles or less.
+test takes 2,600 cycles or less. It changes no register but STATUS and
+MBIST_STATUS, so the configuration and AXI_ATTR keep their values.
 
 Errors
 ------
@@ -595,4 +625,5 @@ Errors
      - START was written with ENABLE or BUSY set
    * - 4
      - LOCKED
-     - a schema, base or slot register was written while ENABLE or BUSY was set
+     - a schema, base, slot or AXI_ATTR register was written while ENABLE or
+       BUSY was set
