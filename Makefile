@@ -7,6 +7,7 @@ PARAMETERS := $(if $(COMPARE_BYTES),COMPARE_BYTES=$(COMPARE_BYTES))
 
 include tools/tools.mk
 include tools/proofs.mk
+include tools/eco.mk
 
 # KIT
 FLOW_HOME ?= /opt/orfs/flow
@@ -73,7 +74,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: FORCE density mutant-proofs all synth floorplan pdn place cts route eco gds signoff equivalence early check-floorplan ci-flow picture route-picture clean test-model bench ci
+.PHONY: FORCE density mutant-proofs eco-picture test-model-eco bench-eco all synth floorplan pdn place cts route eco gds signoff equivalence early check-floorplan ci-flow picture route-picture clean test-model bench ci
 
 all: place
 
@@ -292,9 +293,15 @@ SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)
 SIGNOFF_VERDICT := $(BUILD)/signoff/$(TOP).verdict
 SIGNOFF_FLAGS ?=
 
+# Release 1.0 and the release 1.1 ECO are signed off one after the other. The ECO starts from
+# 1.0's sign-off parasitics, and it is signed off even when 1.0 fails; the target fails if either does.
+.PHONY: signoff-1.0 signoff-1.1
+signoff:
+	$(MAKE) signoff-1.0; first=$$?; $(MAKE) signoff-1.1; second=$$?; test $$first -eq 0 -a $$second -eq 0
+
 # The inputs are stamped before the run and the stamp is kept only if both pass, so that an input
 # edited during the run leaves the stamp stale (see HANDOFF).
-signoff: $(FINAL_DIR)/final.gds views
+signoff-1.0: $(FINAL_DIR)/final.gds views
 	@rm -f $(SIGNOFF_DONE) && mkdir -p $(BUILD)/signoff && $(signoff_inputs) > $(SIGNOFF_DONE).new
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR); echo $$? > $(SIGNOFF_VERDICT)
 	$(MAKE) -k checks; checks=$$?; test "$$(cat $(SIGNOFF_VERDICT))" = 0 -a $$checks -eq 0
@@ -304,13 +311,15 @@ signoff: $(FINAL_DIR)/final.gds views
 # Scan shift, reset X, power ratios, static shares and clock trees on the netlist of CHECK_STAGE
 # (the final layout by default), each in a folder of its own under $(BUILD)/checks.
 include tools/checks.mk
+# The release 1.1 sign-off points them at the ECO's layout, parasitics and bench.
 CHECK_STAGE ?= final
-CHECK_DIR := $(BUILD)/$(CHECK_STAGE)
-CHECK_NETLIST := $(CHECK_DIR)/$(CHECK_STAGE).v
-CHECK_DEF := $(CHECK_DIR)/$(CHECK_STAGE).def
-CHECK_SPEF_SS := $(SIGNOFF_DIR)/parasitics/SS.spef
-CHECK_SPEF_FF := $(SIGNOFF_DIR)/parasitics/FF.spef
-CHECK_WORK := $(BUILD)/checks
+CHECK_DIR ?= $(BUILD)/$(CHECK_STAGE)
+CHECK_NETLIST = $(CHECK_DIR)/$(CHECK_STAGE).v
+CHECK_DEF = $(CHECK_DIR)/$(CHECK_STAGE).def
+CHECK_SPEF_SS ?= $(SIGNOFF_DIR)/parasitics/SS.spef
+CHECK_SPEF_FF ?= $(SIGNOFF_DIR)/parasitics/FF.spef
+CHECK_WORK ?= $(BUILD)/checks
+CHECK_DESIGN ?= design.json
 
 .PHONY: checks check-scan check-reset-x check-power check-static check-clocks
 checks: check-scan check-reset-x check-power check-static check-clocks
@@ -323,7 +332,8 @@ check-reset-x:
 
 check-power:
 	python3 scripts/check_power.py --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) --liberty $(LIBS) \
-	  $(if $(filter final,$(CHECK_STAGE)),--spef $(CHECK_SPEF_SS)) --simulator '$(NETLIST_SIMULATOR)' --work $(CHECK_WORK)/power
+	  $(if $(filter final,$(CHECK_STAGE)),--spef $(CHECK_SPEF_SS)) --simulator '$(NETLIST_SIMULATOR)' \
+	  --design $(CHECK_DESIGN) --work $(CHECK_WORK)/power
 
 check-static:
 	python3 scripts/check_static.py --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) --simulator '$(NETLIST_SIMULATOR)' \
@@ -368,7 +378,14 @@ test-model:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/bench
 
-ci: test-model bench ci-flow
+# Release 1.1: the patched copy's model and case files, and its bench with mutants and coverage
+test-model-eco: $(ECO_SRC)/design.json
+	cd $(ECO_SRC) && python3 -m unittest && python3 model/gen_cases.py --check
+
+bench-eco: $(ECO_SRC)/design.json
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/bench-eco
+
+ci: test-model bench test-model-eco bench-eco ci-flow
 
 # HANDOFF
 # Views for the chip's integration, from the signed-off database. The sign-off target stamps the
@@ -386,6 +403,9 @@ SIGNOFF_CHECK_FILES = tools/checks.mk tools/netlist_sim.py $(wildcard scripts/ch
   scripts/netlist_run.py scripts/cell_models.py scripts/saif.py scripts/power.tcl scripts/static.tcl \
   scripts/clock_tree.tcl $(wildcard tests/netlist/*) $(FINAL_DIR)/final.v
 signoff_inputs = python3 scripts/signoff_inputs.py --config $(SIGNOFF_CONFIG) --also $(SIGNOFF_CHECK_FILES) \
+  --setting '$(SIGNOFF_VERSION) $(filter-out --record,$(SIGNOFF_FLAGS))'
+eco_signoff_inputs = python3 scripts/signoff_inputs.py --config $(ECO_SIGNOFF_CONFIG) \
+  --also $(filter-out $(FINAL_DIR)/final.v,$(SIGNOFF_CHECK_FILES)) $(ECO_FINAL_DIR)/final.v $(ECO_SRC)/design.json \
   --setting '$(SIGNOFF_VERSION) $(filter-out --record,$(SIGNOFF_FLAGS))'
 
 HANDOFF_NETLISTS := $(HANDOFF_WORK)/netlists/$(TOP).v $(HANDOFF_WORK)/netlists/$(TOP).pg.v
@@ -453,6 +473,111 @@ $(HANDOFF_DIR)/ir/ir_report.rpt: $(SIGNOFF_DONE) scripts/ir_report.py
 $(HANDOFF_DIR)/README.txt: handoff-views $(HANDOFF_FILES) scripts/handoff_readme.py
 	python3 scripts/handoff_readme.py --dir $(HANDOFF_DIR) --signoff $(SIGNOFF_DIR) --stamp $(SIGNOFF_DONE) -o $@
 
+# RELEASE 1.1 SOURCES
+# Release 1.1 is a functional ECO on the 1.0 database. Its RTL and bench changes are patches in
+# eco/, applied to a copy of the frozen sources, so that rtl/, tb/ and the flow still build 1.0.
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_BASE_FILES = design.json $(RTL_LIST) $(RTL_FILES) $(wildcard tb/*.sv tb/*.txt tb/macros/*.v tests/cases/* tests/netlist/* model/*.py)
+
+$(ECO_SRC)/inputs.sha: FORCE
+	$(call stamp,$(ECO_PATCHES) $(ECO_BASE_FILES) scripts/eco_sources.py,)
+
+$(ECO_SRC)/design.json: $(ECO_SRC)/inputs.sha
+	python3 scripts/eco_sources.py --out $(ECO_SRC) $(ECO_PATCHES)
+
+.PHONY: eco-sources eco-synth
+eco-sources: $(ECO_SRC)/design.json
+
+# Synthesis of the patched RTL, whose cones the ECO copies into the 1.0 database
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
+
+$(ECO_SYNTH_DIR)/inputs.sha: FORCE | $(ECO_SRC)/design.json
+	$(call stamp,$(ECO_SRC)/rtl/files.f $(ECO_SRC)/rtl/*.v $(FLOW_SDC) tools/synth.tcl tools/tools.mk,$(LIBS) $(LEFS) $(PARAMETERS) $(THREADS))
+
+$(ECO_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha
+	@echo "synthesis: $(ECO_SRC)/rtl/files.f"
+	@SYNTH_TOP=$(TOP) SYNTH_OUT=$(ECO_SYNTH_DIR) SYNTH_THREADS=$(THREADS) SYNTH_LIBS='$(LIBS)' SYNTH_LEFS='$(LEFS)' \
+	  SYNTH_RTL_LIST=$(ECO_SRC)/rtl/files.f SYNTH_SDC='$(FLOW_SDC)' COMPARE_BYTES=$(COMPARE_BYTES) \
+	  $(SYNTHESIS) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h '^cells\|^area\|^worst' $(ECO_SYNTH_DIR)/results.rpt
+
+eco-synth: $(ECO_NETLIST)
+
+# Sign-off's parasitics of the 1.0 layout. A whole sign-off run leaves them in its folder; without
+# one, sign-off extracts them alone.
+ECO_BASE_SPEF := $(ECO_DIR)/base/SS.spef $(ECO_DIR)/base/FF.spef
+
+$(ECO_BASE_SPEF) &: $(FINAL_DIR)/final.odb
+	@mkdir -p $(ECO_DIR)/base
+	@if [ ! -s $(SIGNOFF_DIR)/parasitics/SS.spef -o ! -s $(SIGNOFF_DIR)/parasitics/FF.spef -o $(SIGNOFF_DIR)/parasitics/SS.spef -ot $(FINAL_DIR)/final.odb ]; then \
+	  signoff run $(SIGNOFF_CONFIG) --only parasitics -j $(THREADS) --out $(ECO_DIR)/base/signoff > $(ECO_DIR)/base/signoff.log 2>&1; \
+	  cp $(ECO_DIR)/base/signoff/parasitics/SS.spef $(ECO_DIR)/base/signoff/parasitics/FF.spef $(ECO_DIR)/base/; \
+	else cp $(SIGNOFF_DIR)/parasitics/SS.spef $(SIGNOFF_DIR)/parasitics/FF.spef $(ECO_DIR)/base/; fi
+	@test -s $(ECO_DIR)/base/SS.spef -a -s $(ECO_DIR)/base/FF.spef
+
+# The patch: the changed registers' cones from the patched synthesis, cut where the 1.0 database
+# already carries the same signal, and the gates that the change leaves unloaded.
+ECO_PATCH_DIR := $(ECO_DIR)/patch
+ECO_PATCH := $(ECO_PATCH_DIR)/patch.tcl
+ECO_LEFS := $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach memory,$(MEMORIES),$(LEF_DIR)/$(memory).lef)
+
+$(ECO_PATCH_DIR)/inputs.sha: FORCE | $(ECO_NETLIST) $(FINAL_DIR)/final.odb
+	$(call stamp,$(NETLIST) $(ECO_NETLIST) $(FINAL_DIR)/final.v $(FINAL_DIR)/final.def scripts/eco_patch.py scripts/netlist.py,$(CELL_LIBS) $(ECO_LEFS))
+
+$(ECO_PATCH): $(ECO_PATCH_DIR)/inputs.sha
+	python3 scripts/eco_patch.py --old $(NETLIST) --new $(ECO_NETLIST) --layout $(FINAL_DIR)/final.v \
+	  --def $(FINAL_DIR)/final.def --liberty $(CELL_LIBS) --lef $(ECO_LEFS) --tcl $@ --report $(ECO_PATCH_DIR)/patch.json
+
+# The ECO stage on the routed 1.0 database
+ECO_FINAL_DIR := $(ECO_DIR)/final
+
+$(ECO_FINAL_DIR)/inputs.sha: FORCE | $(ECO_PATCH) $(ECO_BASE_SPEF) $(FAST_LIBS)
+	$(call stamp,$(FINAL_DIR)/final.odb $(ECO_BASE_SPEF) $(ECO_PATCH) $(FAST_LIBS) $(FLOW_SDC) flow/setup.tcl flow/pin_edges.tcl flow/functional_eco.tcl tools/pnr_stage.tcl tools/tools.mk tools/eco.mk,$(LIBS) $(THREADS))
+
+$(ECO_FINAL_DIR)/final.odb: $(ECO_FINAL_DIR)/inputs.sha
+	$(call layout_stage,functional_eco,$(ECO_FINAL_DIR),FLOW_INPUT_DB=$(FINAL_DIR)/final.odb FLOW_SPEF_SLOW=$(ECO_DIR)/base/SS.spef FLOW_SPEF_FAST=$(ECO_DIR)/base/FF.spef FLOW_PATCH=$(ECO_PATCH) FLOW_FAST_LIBS='$(FAST_LIBS)')
+	@cd $(ECO_FINAL_DIR) && cat functional_eco.cells.rpt && paste functional_eco.wns.rpt functional_eco.tns.rpt functional_eco.hold.rpt
+
+.PHONY: eco-layout
+eco-layout: $(ECO_FINAL_DIR)/final.odb
+
+$(ECO_FINAL_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(ECO_FINAL_DIR)/final.odb
+	sed -e 's@<lef-files>.*</lef-files>@$(foreach lef,$(LAYOUT_LEFS),<lef-files>$(abspath $(lef))</lef-files>)@' $< > $@
+
+$(ECO_FINAL_DIR)/final.gds: $(ECO_FINAL_DIR)/final.odb $(ECO_FINAL_DIR)/klayout.lyt $(GDS_CELLS)
+	GDS_ALLOW_EMPTY='fake.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(TOP) -rd in_def=$(ECO_FINAL_DIR)/final.def \
+	  -rd in_files='$(GDS_CELLS)' -rd out_file=$(ECO_FINAL_DIR)/merged.gds -rd tech_file=$(ECO_FINAL_DIR)/klayout.lyt \
+	  -rd layer_map= -rd seal_file= -r $(FLOW_HOME)/util/def2stream.py > $(ECO_FINAL_DIR)/gds.log 2>&1 \
+	  || { tail -n 20 $(ECO_FINAL_DIR)/gds.log; exit 1; }
+	python3 -c "$$gds_pins" $(ECO_FINAL_DIR)/merged.gds
+	mv $(ECO_FINAL_DIR)/merged.gds $@
+
+.PHONY: eco-gds
+eco-gds: $(ECO_FINAL_DIR)/final.gds
+
+# Views of the ECO's layout. The LEF abstract and the pin table must equal 1.0's, and the timing
+# models, whose AWCACHE and AWPROT outputs now have clock arcs, are committed apart in views/eco.
+ECO_VIEWS_DIR := $(ECO_DIR)/views
+$(eval $(call view_rules,eco-views,$(ECO_FINAL_DIR),$(ECO_VIEWS_DIR),views/eco))
+
+# SIGN-OFF OF RELEASE 1.1
+# The own checks read the ECO's netlist, parasitics and patched bench.
+ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
+ECO_SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)-eco
+ECO_SIGNOFF_VERDICT := $(BUILD)/signoff/$(TOP)-eco.verdict
+ECO_SIGNOFF_DONE := $(BUILD)/signoff/$(TOP)-eco.done
+ECO_CHECKS := CHECK_DIR=$(ECO_FINAL_DIR) CHECK_SPEF_SS=$(ECO_SIGNOFF_DIR)/parasitics/SS.spef \
+  CHECK_SPEF_FF=$(ECO_SIGNOFF_DIR)/parasitics/FF.spef CHECK_WORK=$(ECO_DIR)/checks CHECK_DESIGN=$(ECO_SRC)/design.json
+
+signoff-1.1: $(ECO_FINAL_DIR)/final.gds eco-views
+	@rm -f $(ECO_SIGNOFF_DONE) && mkdir -p $(BUILD)/signoff && $(eco_signoff_inputs) > $(ECO_SIGNOFF_DONE).new
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR); echo $$? > $(ECO_SIGNOFF_VERDICT)
+	$(MAKE) -k checks $(ECO_CHECKS); checks=$$?; test "$$(cat $(ECO_SIGNOFF_VERDICT))" = 0 -a $$checks -eq 0
+	@mv $(ECO_SIGNOFF_DONE).new $(ECO_SIGNOFF_DONE)
+
 # MUTANT PROOFS
 # Equivalence of the mutated RTL with the RTL for the mutants that survive every bench. The work
 # folder lies under /var/tmp, because the prover refuses a path through a symbolic link.
@@ -471,6 +596,13 @@ picture: $(PLACE_DIR)/place.odb
 	PICTURE_DEF=$(PLACE_DIR)/place.def PICTURE_PNG=runs/place.png QT_QPA_PLATFORM=offscreen \
 	  klayout -zz -r scripts/picture.py > $(PLACE_DIR)/picture.log 2>&1
 	test -s runs/place.png
+
+# The release 1.1 ECO, with its added and removed cells marked
+eco-picture: $(ECO_FINAL_DIR)/final.odb
+	rm -f runs/eco.png
+	PICTURE_BASE_DEF=$(FINAL_DIR)/final.def PICTURE_DEF=$(ECO_FINAL_DIR)/final.def PICTURE_PNG=runs/eco.png \
+	  QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/eco_picture.py > $(ECO_FINAL_DIR)/picture.log 2>&1
+	test -s runs/eco.png
 
 route-picture: $(FINAL_DIR)/final.odb
 	rm -f runs/route.png

@@ -387,3 +387,42 @@ top of the range, synthesis gives 37,668 cells (run r11), and the clock tree,
 scan, hold and repair buffers and the tap cells bring the final layout to
 45,646 (r11). This is the planned size. The function is unchanged and no logic
 is added to reach a count.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 makes AWCACHE and AWPROT programmable through AXI_ATTR (interface
+note, Registers). It is made as a functional ECO on the routed 1.0 database,
+so rtl/, tb/ and the 1.0 flow stay as they are and still build release 1.0.
+The RTL and bench changes are patches in ``eco/``, which ``make eco-sources``
+applies to a copy of the sources in ``build/eco/src``.
+
+* Seven flip-flops join the configuration bank of u_regs (u_cg_cfg) and seven
+  join the address slice of u_axi_wr (u_cg_aw), which loads CACHE and PROT
+  with every burst's address and drives the two outputs from flip-flops.
+* The read multiplexer, the address decode (the list of answered addresses
+  now ends at 0x12) and the LOCKED error bit get new logic. No other register
+  changes its next state.
+
+The ECO stage (``flow/functional_eco.tcl``) reads the 1.0 database and
+sign-off's SS and FF parasitics of it. ``scripts/eco_patch.py`` finds the
+changed registers by simulating the 1.0 and patched synthesis netlists on the
+same random values at every register, port and macro output (65,536 vectors)
+and comparing each register input and output port. It copies the patched
+netlist's fan-in cone of each changed input, cut wherever a net carries the
+same values as a net that the 1.0 database still drives from the same gate.
+The gates that the old cones leave unloaded are swept. Each new register is
+placed at the centre of the cells it connects to, joins the clock net of the
+nearest register behind the same gate and enters that register's scan chain
+just ahead of it, so that chain grows by one. The legalizer then places the
+new cells in free sites with every 1.0 cell locked, and timing and hold are
+repaired with every 1.0 cell and unchanged net held. The nets on the pins of
+new and removed cells are routed again. The selection of changed registers
+rests on simulation, so the equivalence check of the ECO's sign-off (the ECO
+netlist against the patched synthesis) is what proves the patch.
+
+The ECO's own targets are limits of its sign-off configuration. The patch is
+88 gates and 14 flip-flops, and hold repair adds a few buffers, so at most 150
+cells may be added. No 1.0 cell may move or change size. The patch's nets and
+the nets on the pins of swept and new cells come to about 350, so at most 450
+nets may be routed again.

@@ -27,10 +27,10 @@ GROUP = re.compile(r"^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s
 ANNOTATION = re.compile(r"^(saif|unannotated)\s+(\d+)$")
 
 
-def bench_files():
-    with open("design.json") as handle:
+def bench_files(design):
+    with open(design) as handle:
         bench = json.load(handle)["bench"]
-    return [path for path in bench["files"] if path not in MACRO_MODELS]
+    return [path for path in bench["files"] if os.path.basename(path) not in [os.path.basename(model) for model in MACRO_MODELS]]
 
 
 def corner(path):
@@ -56,7 +56,7 @@ def figures(lines):
 
 def activity(args, name, test, start_key, end_key, netlist):
     """Simulate one bench run and write the SAIF of its window, expanded to cell pins."""
-    sources = bench_files()
+    sources = bench_files(args.design)
     lines = simulate(args.simulator, args.work, f"{name}_run", args.netlist, sources, ["plover_spw_tb"],
                      [f"test={test}"])
     if not lines or lines[-1].strip() != "BENCH PASS" or any("BENCH FAIL" in line for line in lines):
@@ -151,6 +151,7 @@ def main():
     parser.add_argument("--simulator", required=True, help="netlist simulation command (tools/checks.mk)")
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--tcl", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "power.tcl"))
+    parser.add_argument("--design", default="design.json", help="design description that names the bench")
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)

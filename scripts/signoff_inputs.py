@@ -58,6 +58,8 @@ def configuration_files(config):
         includes = data.get("include", [])
         pending += [includes] if isinstance(includes, str) else includes
         design = data.get("design")
+        for name in sorted(variables, key=len, reverse=True):
+            design = design.replace(f"${name}", variables[name]) if design else design
         if design:
             found.add(design)
             with open(design) as handle:
