@@ -277,7 +277,7 @@ $(1): $$($(1)_FILES)
 
 $(1)-commit: $$($(1)_FILES)
 	mkdir -p $(4)
-	cp $$($(1)_FILES) $(4)/
+	cp $$(or $$($(1)_COMMITTED),$$($(1)_FILES)) $(4)/
 endef
 
 # 1.0's views. Sign-off compares the committed copies in views/ with freshly built ones.
@@ -387,13 +387,7 @@ bench-eco: $(ECO_SRC)/design.json
 
 ci: test-model bench test-model-eco bench-eco ci-flow
 
-# HANDOFF
-# Views for the chip's integration, from the signed-off database. The sign-off target stamps the
-# content of its inputs when it passes, and the hand-off runs it again only when that stamp is
-# missing or differs from the inputs as they are now.
-HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_WORK := $(BUILD)/handoff_work
-HANDOFF_MODES := func shift mbist
+# SIGN-OFF STAMPS
 SIGNOFF_DONE := $(BUILD)/signoff/$(TOP).done
 SIGNOFF_VERSION := $(shell signoff --version 2>/dev/null)
 
@@ -407,71 +401,6 @@ signoff_inputs = python3 scripts/signoff_inputs.py --config $(SIGNOFF_CONFIG) --
 eco_signoff_inputs = python3 scripts/signoff_inputs.py --config $(ECO_SIGNOFF_CONFIG) \
   --also $(filter-out $(FINAL_DIR)/final.v,$(SIGNOFF_CHECK_FILES)) $(ECO_FINAL_DIR)/final.v $(ECO_SRC)/design.json \
   --setting '$(SIGNOFF_VERSION) $(filter-out --record,$(SIGNOFF_FLAGS))'
-
-HANDOFF_NETLISTS := $(HANDOFF_WORK)/netlists/$(TOP).v $(HANDOFF_WORK)/netlists/$(TOP).pg.v
-HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/$(TOP)_$(mode).sdc)
-HANDOFF_POWER := $(foreach report,summary peak quarter idle,$(HANDOFF_DIR)/power/power_$(report).rpt)
-HANDOFF_FILES := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).pg.v \
-  $(HANDOFF_DIR)/$(TOP)_SS.spef $(HANDOFF_DIR)/$(TOP)_FF.spef $(HANDOFF_SDC) $(HANDOFF_POWER) \
-  $(HANDOFF_DIR)/ir/ir_report.rpt
-
-.PHONY: handoff handoff-views
-handoff: $(HANDOFF_DIR)/README.txt
-
-# The views are built first, since sign-off compares them with the committed ones. A recipe line
-# that names $(MAKE) runs even under make -n, so a dry run only says that sign-off would run.
-$(SIGNOFF_DONE): $(FINAL_DIR)/final.gds views FORCE
-	@$(signoff_inputs) > $@.now || exit 1; \
-	  if cmp -s $@.now $@; then rm $@.now; \
-	  elif [ -n "$(findstring n,$(firstword -$(MAKEFLAGS)))" ]; then rm $@.now; echo "handoff: sign-off would run"; \
-	  else rm $@.now; echo "handoff: the sign-off stamp is missing or stale, so sign-off runs"; $(MAKE) signoff; fi
-
-# Layout
-$(HANDOFF_DIR)/$(TOP).gds: $(SIGNOFF_DONE)
-	@mkdir -p $(@D)
-	cp $(FINAL_DIR)/final.gds $@
-
-$(HANDOFF_NETLISTS) &: $(SIGNOFF_DONE) flow/netlists.tcl
-	@mkdir -p $(HANDOFF_WORK)/netlists
-	$(call layout_stage,netlists,$(HANDOFF_WORK)/netlists,FLOW_INPUT_DB=$(FINAL_DIR)/final.odb)
-
-$(HANDOFF_DIR)/%.v: $(HANDOFF_WORK)/netlists/%.v
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF_DIR)/$(TOP)_%.spef: $(SIGNOFF_DONE)
-	@mkdir -p $(@D)
-	cp $(SIGNOFF_DIR)/parasitics/$*.spef $@
-
-handoff-views: views $(SIGNOFF_DONE)
-	@test -n '$(VIEWS)' || { echo "handoff: the views target names no files"; exit 1; }
-	rm -rf $(HANDOFF_DIR)/views && mkdir -p $(HANDOFF_DIR)/views
-	cp $(VIEWS) $(HANDOFF_DIR)/views/
-
-# Constraints
-$(HANDOFF_SDC): $(HANDOFF_DIR)/sdc/$(TOP)_%.sdc: $(SIGNOFF_DONE) $(HANDOFF_WORK)/netlists/$(TOP).v \
-  scripts/handoff_sdc.py scripts/handoff_sdc.tcl
-	@mkdir -p $(@D)
-	@echo "handoff: SDC of mode $*"
-	@python3 scripts/handoff_sdc.py --mode $* --config $(SIGNOFF_CONFIG) --def $(FINAL_DIR)/final.def \
-	  --spef $(SIGNOFF_DIR)/parasitics/SS.spef --liberty $(LIBS) --signoff $(SIGNOFF_DIR) \
-	  --netlist $(HANDOFF_WORK)/netlists/$(TOP).v --work $(HANDOFF_WORK)/sdc --out $@
-
-# Power and drop
-# The activity is that of the power check, which the sign-off target runs on the final netlist.
-$(HANDOFF_POWER) &: $(SIGNOFF_DONE) scripts/power_report.py scripts/power_report.tcl scripts/power.tcl
-	@echo "handoff: power by group and unit"
-	@python3 scripts/power_report.py --checks $(CHECK_WORK)/power --netlist $(FINAL_DIR)/final.v \
-	  --def $(FINAL_DIR)/final.def --spef $(SIGNOFF_DIR)/parasitics/SS.spef --liberty $(LIBS) \
-	  --limits signoff/$(TOP).limits.toml --signoff-report $(SIGNOFF_DIR)/report.json \
-	  --work $(HANDOFF_WORK)/power --out $(HANDOFF_DIR)/power
-
-$(HANDOFF_DIR)/ir/ir_report.rpt: $(SIGNOFF_DONE) scripts/ir_report.py
-	python3 scripts/ir_report.py --signoff $(SIGNOFF_DIR) --def $(FINAL_DIR)/final.def --config $(SIGNOFF_CONFIG) \
-	  --out $@
-
-$(HANDOFF_DIR)/README.txt: handoff-views $(HANDOFF_FILES) scripts/handoff_readme.py
-	python3 scripts/handoff_readme.py --dir $(HANDOFF_DIR) --signoff $(SIGNOFF_DIR) --stamp $(SIGNOFF_DONE) -o $@
 
 # RELEASE 1.1 SOURCES
 # Release 1.1 is a functional ECO on the 1.0 database. Its RTL and bench changes are patches in
@@ -558,9 +487,10 @@ $(ECO_FINAL_DIR)/final.gds: $(ECO_FINAL_DIR)/final.odb $(ECO_FINAL_DIR)/klayout.
 .PHONY: eco-gds
 eco-gds: $(ECO_FINAL_DIR)/final.gds
 
-# Views of the ECO's layout. The LEF abstract and the pin table must equal 1.0's, and the timing
-# models, whose AWCACHE and AWPROT outputs now have clock arcs, are committed apart in views/eco.
+# Views of the ECO's layout. The LEF abstract and the pin table must equal 1.0's, so only the
+# timing models, whose AWCACHE and AWPROT outputs now have clock arcs, are committed, in views/eco.
 ECO_VIEWS_DIR := $(ECO_DIR)/views
+eco-views_COMMITTED = $(eco-views_TIMING)
 $(eval $(call view_rules,eco-views,$(ECO_FINAL_DIR),$(ECO_VIEWS_DIR),views/eco))
 
 # SIGN-OFF OF RELEASE 1.1
@@ -577,6 +507,105 @@ signoff-1.1: $(ECO_FINAL_DIR)/final.gds eco-views
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR); echo $$? > $(ECO_SIGNOFF_VERDICT)
 	$(MAKE) -k checks $(ECO_CHECKS); checks=$$?; test "$$(cat $(ECO_SIGNOFF_VERDICT))" = 0 -a $$checks -eq 0
 	@mv $(ECO_SIGNOFF_DONE).new $(ECO_SIGNOFF_DONE)
+
+# HANDOFF
+# Views for the chip's integration, from a signed-off database: release 1.1's by default, and
+# 1.0's with RELEASE=1.0. The sign-off target stamps the content of its inputs when it passes,
+# and the hand-off runs it again only when that stamp is missing or differs from the inputs as
+# they are now.
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.0)
+HANDOFF_LAYOUT := $(FINAL_DIR)
+HANDOFF_CONFIG := $(SIGNOFF_CONFIG)
+HANDOFF_SIGNOFF := $(SIGNOFF_DIR)
+HANDOFF_DONE := $(SIGNOFF_DONE)
+HANDOFF_INPUTS = $(signoff_inputs)
+HANDOFF_SIGNOFF_TARGET := signoff-1.0
+HANDOFF_VIEWS_TARGET := views
+HANDOFF_VIEW_FILES = $(VIEWS)
+HANDOFF_CHECKS := $(BUILD)/checks
+HANDOFF_DIR := $(BUILD)/handoff-1.0
+else ifeq ($(RELEASE),1.1)
+HANDOFF_LAYOUT := $(ECO_FINAL_DIR)
+HANDOFF_CONFIG := $(ECO_SIGNOFF_CONFIG)
+HANDOFF_SIGNOFF := $(ECO_SIGNOFF_DIR)
+HANDOFF_DONE := $(ECO_SIGNOFF_DONE)
+HANDOFF_INPUTS = $(eco_signoff_inputs)
+HANDOFF_SIGNOFF_TARGET := signoff-1.1
+HANDOFF_VIEWS_TARGET := eco-views
+HANDOFF_VIEW_FILES = $(eco-views_FILES)
+HANDOFF_CHECKS := $(ECO_DIR)/checks
+HANDOFF_DIR := $(BUILD)/handoff
+else
+$(error RELEASE must be 1.0 or 1.1)
+endif
+HANDOFF_WORK := $(HANDOFF_DIR)_work
+HANDOFF_MODES := func shift mbist
+
+HANDOFF_NETLISTS := $(HANDOFF_WORK)/netlists/$(TOP).v $(HANDOFF_WORK)/netlists/$(TOP).pg.v
+HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/$(TOP)_$(mode).sdc)
+HANDOFF_POWER := $(foreach report,summary peak quarter idle,$(HANDOFF_DIR)/power/power_$(report).rpt)
+HANDOFF_FILES := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).pg.v \
+  $(HANDOFF_DIR)/$(TOP)_SS.spef $(HANDOFF_DIR)/$(TOP)_FF.spef $(HANDOFF_SDC) $(HANDOFF_POWER) \
+  $(HANDOFF_DIR)/ir/ir_report.rpt
+
+.PHONY: handoff handoff-views
+handoff: $(HANDOFF_DIR)/README.txt
+
+# The views are built first, since sign-off compares them with the committed ones. A recipe line
+# that names $(MAKE) runs even under make -n, so a dry run only says that sign-off would run.
+$(HANDOFF_DONE): $(HANDOFF_LAYOUT)/final.gds $(HANDOFF_VIEWS_TARGET) FORCE
+	@$(HANDOFF_INPUTS) > $@.now || exit 1; \
+	  if cmp -s $@.now $@; then rm $@.now; \
+	  elif [ -n "$(findstring n,$(firstword -$(MAKEFLAGS)))" ]; then rm $@.now; echo "handoff: sign-off would run"; \
+	  else rm $@.now; echo "handoff: the sign-off stamp is missing or stale, so sign-off runs"; $(MAKE) $(HANDOFF_SIGNOFF_TARGET); fi
+
+# Layout
+$(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_DONE)
+	@mkdir -p $(@D)
+	cp $(HANDOFF_LAYOUT)/final.gds $@
+
+$(HANDOFF_NETLISTS) &: $(HANDOFF_DONE) flow/netlists.tcl
+	@mkdir -p $(HANDOFF_WORK)/netlists
+	$(call layout_stage,netlists,$(HANDOFF_WORK)/netlists,FLOW_INPUT_DB=$(HANDOFF_LAYOUT)/final.odb)
+
+$(HANDOFF_DIR)/%.v: $(HANDOFF_WORK)/netlists/%.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_DONE)
+	@mkdir -p $(@D)
+	cp $(HANDOFF_SIGNOFF)/parasitics/$*.spef $@
+
+handoff-views: $(HANDOFF_VIEWS_TARGET) $(HANDOFF_DONE)
+	@test -n '$(HANDOFF_VIEW_FILES)' || { echo "handoff: the views target names no files"; exit 1; }
+	rm -rf $(HANDOFF_DIR)/views && mkdir -p $(HANDOFF_DIR)/views
+	cp $(HANDOFF_VIEW_FILES) $(HANDOFF_DIR)/views/
+
+# Constraints
+$(HANDOFF_SDC): $(HANDOFF_DIR)/sdc/$(TOP)_%.sdc: $(HANDOFF_DONE) $(HANDOFF_WORK)/netlists/$(TOP).v \
+  scripts/handoff_sdc.py scripts/handoff_sdc.tcl
+	@mkdir -p $(@D)
+	@echo "handoff: SDC of mode $*"
+	@python3 scripts/handoff_sdc.py --mode $* --config $(HANDOFF_CONFIG) --def $(HANDOFF_LAYOUT)/final.def \
+	  --spef $(HANDOFF_SIGNOFF)/parasitics/SS.spef --liberty $(LIBS) --signoff $(HANDOFF_SIGNOFF) \
+	  --netlist $(HANDOFF_WORK)/netlists/$(TOP).v --work $(HANDOFF_WORK)/sdc --out $@
+
+# Power and drop
+# The activity is that of the power check, which the sign-off target runs on the final netlist.
+$(HANDOFF_POWER) &: $(HANDOFF_DONE) scripts/power_report.py scripts/power_report.tcl scripts/power.tcl
+	@echo "handoff: power by group and unit"
+	@python3 scripts/power_report.py --checks $(HANDOFF_CHECKS)/power --netlist $(HANDOFF_LAYOUT)/final.v \
+	  --def $(HANDOFF_LAYOUT)/final.def --spef $(HANDOFF_SIGNOFF)/parasitics/SS.spef --liberty $(LIBS) \
+	  --limits signoff/$(TOP).limits.toml --signoff-report $(HANDOFF_SIGNOFF)/report.json \
+	  --work $(HANDOFF_WORK)/power --out $(HANDOFF_DIR)/power
+
+$(HANDOFF_DIR)/ir/ir_report.rpt: $(HANDOFF_DONE) scripts/ir_report.py
+	python3 scripts/ir_report.py --signoff $(HANDOFF_SIGNOFF) --def $(HANDOFF_LAYOUT)/final.def --config $(HANDOFF_CONFIG) \
+	  --out $@
+
+$(HANDOFF_DIR)/README.txt: handoff-views $(HANDOFF_FILES) scripts/handoff_readme.py
+	python3 scripts/handoff_readme.py --dir $(HANDOFF_DIR) --signoff $(HANDOFF_SIGNOFF) --stamp $(HANDOFF_DONE) -o $@
 
 # MUTANT PROOFS
 # Equivalence of the mutated RTL with the RTL for the mutants that survive every bench. The work

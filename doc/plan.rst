@@ -409,20 +409,23 @@ sign-off's SS and FF parasitics of it. ``scripts/eco_patch.py`` finds the
 changed registers by simulating the 1.0 and patched synthesis netlists on the
 same random values at every register, port and macro output (65,536 vectors)
 and comparing each register input and output port. It copies the patched
-netlist's fan-in cone of each changed input, cut wherever a net carries the
-same values as a net that the 1.0 database still drives from the same gate.
-The gates that the old cones leave unloaded are swept. Each new register is
-placed at the centre of the cells it connects to, joins the clock net of the
-nearest register behind the same gate and enters that register's scan chain
-just ahead of it, so that chain grows by one. The legalizer then places the
-new cells in free sites with every 1.0 cell locked, and timing and hold are
-repaired with every 1.0 cell and unchanged net held. The nets on the pins of
-new and removed cells are routed again. The selection of changed registers
-rests on simulation, so the equivalence check of the ECO's sign-off (the ECO
-netlist against the patched synthesis) is what proves the patch.
+netlist's fan-in cone of each changed input, cut wherever a net has the same
+gates and leaves behind it as a net that the 1.0 database still drives from
+the same gate. Equal simulated values are not enough for a cut: a write to
+AXI_ATTR is about one vector in 260,000, so a net that differs only then
+looks equal (run r14). The gates that the old cones leave unloaded are swept.
+Each new register is placed at the centre of the cells it connects to, joins
+the clock net of the nearest register behind the same gate and enters that
+register's scan chain just ahead of it, so that chain grows by one. The
+legalizer then places the new cells in free sites with every 1.0 cell locked,
+and timing and hold are repaired with every 1.0 cell and unchanged net held.
+The nets on the pins of new and removed cells are routed again. The choice of
+changed registers rests on simulation, so the equivalence check of the ECO's
+sign-off (the ECO netlist against the patched synthesis) is what proves the
+patch.
 
 The ECO's own targets are limits of its sign-off configuration. The patch is
-88 gates and 14 flip-flops, and hold repair adds a few buffers, so at most 150
+139 gates and 14 flip-flops, and repair adds about 30 buffers, so at most 200
 cells may be added. No 1.0 cell may move or change size. The patch's nets and
-the nets on the pins of swept and new cells come to about 350, so at most 450
+the nets on the pins of swept and new cells come to about 500, so at most 600
 nets may be routed again.

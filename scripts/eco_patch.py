@@ -2,6 +2,7 @@
 import argparse
 import glob
 import gzip
+import hashlib
 import json
 import os
 import random
@@ -92,6 +93,7 @@ class Simulation:
         self.leaf_values = leaf_values
         self.values = {}
         self.functions = {}
+        self.structures = {}
 
     def leaf(self, key):
         if key not in self.leaf_values:
@@ -128,6 +130,21 @@ class Simulation:
             result = self.leaf(key)
         self.values[net] = result
         return result
+
+    def structure(self, net):
+        """A hash of the gates and leaves behind net: equal hashes mean equal functions."""
+        if net in self.structures:
+            return self.structures[net]
+        key = self.leaf_key(net)
+        if key is None:
+            instance, pin = self.netlist.drivers[net]
+            master, pins = self.netlist.instances[instance]
+            inputs = sorted((name, self.structure(other)) for name, other in pins.items()
+                            if name in self.pin_sets[master][1])
+            text = "%s|%s" % (self.cells[master][2].get(pin), inputs)
+            key = hashlib.sha1(text.encode()).hexdigest()
+        self.structures[net] = key
+        return key
 
     def function(self, master, pin):
         if (master, pin) not in self.functions:
@@ -208,15 +225,13 @@ def main():
                            if SEQUENTIAL.match(master) and name not in old.instances)
 
     # CUT POINTS
-    # A net of the patched cone whose value equals that of a net of the frozen netlist which the
-    # database still has, driven by the same gate, is taken from the database instead of copied.
+    # A net of the patched cone that has the same gates and leaves behind it as a net of the frozen
+    # netlist, which the database still drives from the same gate, is taken from the database
+    # instead of copied. Equal simulated values alone are not enough: a write to AXI_ATTR happens
+    # in about one vector of 260,000, so nets that differ only then look equal.
+    by_structure = {}
     for net in old.drivers:
-        old_sim.value(net)
-    by_value = {}
-    for net, value in old_sim.values.items():
-        if value in (0, MASK):
-            continue
-        by_value.setdefault(value, []).append(net)
+        by_structure.setdefault(old_sim.structure(net), []).append(net)
 
     def layout_net(old_net):
         """The database net that carries old_net's signal, or None."""
@@ -275,8 +290,7 @@ def main():
                         raise PatchError("%s has no pin %s in the database" % (instance, pin))
                     result = pins[pin]
         else:
-            value = new_sim.value(net)
-            for candidate in by_value.get(value, []):
+            for candidate in by_structure.get(new_sim.structure(net), []):
                 found = layout_net(candidate)
                 if found is not None:
                     result = found
