@@ -337,7 +337,7 @@ check-power:
 
 check-static:
 	python3 scripts/check_static.py --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) --simulator '$(NETLIST_SIMULATOR)' \
-	  --work $(CHECK_WORK)/static
+	  --design $(CHECK_DESIGN) --work $(CHECK_WORK)/static
 
 check-clocks:
 	python3 scripts/check_clocks.py --def $(CHECK_DEF) --liberty $(LIBS) \

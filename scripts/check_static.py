@@ -119,6 +119,7 @@ def main():
     parser.add_argument("--simulator", required=True, help="netlist simulation command (tools/checks.mk)")
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--tcl", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "static.tcl"))
+    parser.add_argument("--design", default="design.json", help="design description that names the bench")
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
