@@ -46,11 +46,17 @@ leave out filler cells.
      - `closure under the fixed outline, scan-enable tree timed, recorded <r12_signoff.rst>`_
    * - r13
      - `release 1.0 <r13_release.rst>`_
+   * - r14
+     - `the release 1.1 ECO on the 1.0 database <r14_eco.rst>`_
    * - checks
      - `the own checks on bad inputs <own_checks_bad_inputs.rst>`_
 
 ``place.png`` shows the placement of r11 (``make picture``), and ``route.png``
 the signal routing of r11 (``make route-picture``). r12's and r13's layouts are the same.
+``eco.png`` marks the cells that the release 1.1 ECO added and removed on the
+1.0 layout (``make eco-picture``). r14's commit names the frozen RTL with the
+patches in ``eco/``, and its overflow is empty because the ECO routes
+incrementally without a global placement.
 r08 gives no cell figures, since its record kept none. For r09 to r13 the timing figures are the flow's
 own on the final layout (ECO stage, extracted); the sign-off figures are in
 their records and in ``signoff.csv``.

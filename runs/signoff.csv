@@ -19,3 +19,23 @@ plover_spw,setup_slack_ns,0.014256
 plover_spw,synth_cells,37668
 plover_spw,timed_endpoints,71346
 plover_spw,wire_length_um,385709
+plover_spw-eco,bench_idle_end_ns,7455.92
+plover_spw-eco,bench_idle_start_ns,3011.92
+plover_spw-eco,bench_page_cycles,1271
+plover_spw-eco,bench_peak_end_ns,16689.4
+plover_spw-eco,bench_peak_start_ns,10321.2
+plover_spw-eco,bench_quarter_end_ns,20899
+plover_spw-eco,bench_quarter_start_ns,1816.38
+plover_spw-eco,cell_area_um2,7105.1
+plover_spw-eco,core_area_um2,34145.2
+plover_spw-eco,die_area_um2,35792.6
+plover_spw-eco,excepted_endpoints,1770
+plover_spw-eco,exceptions,30
+plover_spw-eco,hold_slack_ns,0.014417
+plover_spw-eco,max_delays_ns,9.111
+plover_spw-eco,period_ns,1.111
+plover_spw-eco,power_mw,66.281
+plover_spw-eco,setup_slack_ns,0.014278
+plover_spw-eco,synth_cells,37730
+plover_spw-eco,timed_endpoints,71467
+plover_spw-eco,wire_length_um,388497
