@@ -103,4 +103,19 @@ registers between u_regs and the east edge, their output inverters at the
 AXI port buffers, and a few repair buffers along changed nets that start at
 registers elsewhere.
 
-The whole sign-off of this layout is run r15.
+The whole sign-off of this layout (``make signoff-1.1
+SIGNOFF_FLAGS=--record``) ended::
+
+   SIGNOFF PASS plover_spw-eco: 31 passed; not applicable: antenna, levels, record
+   PASS  frozen  7 of 7     PASS  goals  6 of 6     PASS  equiv  6 of 6
+   PASS scan: 16 chains, 9298 flip-flops shifted, longest 624
+   PASS power: idle/full 5.3%, quarter/full 35.9%, full 9.148 mW
+   PASS static: gated 98.3%, SLVT 0.5%, utilization 53.4%, 18 of 18 SRAM enables low when idle
+   PASS clocks: largest insertion 424.8 ps, largest spread 88.9 ps
+
+The own static check first stopped with an attribute error, since it reads
+the idle window through the power check, which had just gained the design
+description as an argument. With that passed on, it passed as above. All 14
+new registers joined chain 2, whose neighbours were nearest to both banks,
+so chain 2 grew from 610 to 624 stages and the others kept their lengths.
+The release from a clean clone is run r15.
