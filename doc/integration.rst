@@ -6,6 +6,33 @@ query-offload card's ASIC, once per query pipeline. These notes cover what the
 chip team must provide around it and what it must do with it. Ports, registers
 and formats are in the interface note (Plover-SPW interface).
 
+Release 1.1
+-----------
+
+Release 1.1 adds AXI_ATTR (interface note, Registers), so AWCACHE and AWPROT
+come from flip-flops loaded with every burst's address instead of constants.
+Its reset value gives the bursts of release 1.0. It was made as a functional
+ECO on the routed 1.0 database, which changes this for the chip team:
+
+* The outline, the pins, the pin order and the LEF abstract are those of 1.0,
+  byte for byte (``views/plover_spw.lef`` and ``views/plover_spw_pins.csv``
+  serve both releases), and the M9 straps have not moved.
+* The timing models of 1.1 are ``views/eco/plover_spw_MODE_CORNER.lib``.
+  axi_awcache and axi_awprot have clock-to-output arcs from clk_core there,
+  and are held to the AXI budget of 500 ps like the other AXI outputs. In 1.0
+  they were constant.
+* GDS, netlists, parasitics, SDC and power reports come from ``make
+  handoff``, which packages 1.1 into ``build/handoff/``; ``make handoff
+  RELEASE=1.0`` packages 1.0 into ``build/handoff-1.0/``.
+* 14 flip-flops are added, seven in the configuration bank of u_regs and
+  seven in the address slice of u_axi_wr, on clock nets of the existing tree
+  behind those banks' gates. Each joined the scan chain of its nearest
+  neighbour behind the same gate, and all 14 fell into chain 2, which grows
+  from 610 to 624 stages (see Scan and test). The scan ports and their order
+  are unchanged.
+* Timing, power and drop of 1.1 are given in the README's targets table,
+  from run r15.
+
 Clocks and resets
 -----------------
 
@@ -26,7 +53,8 @@ Host procedure
 1. After a core or cold reset, wait for STATUS.INIT to clear (the head table
    clear takes 128 cycles; the column port accepts beats meanwhile).
 2. Program SCHEMA, COLTYPE0 to COLTYPE3, BASE_LO, BASE_HI, SLOTS and
-   IDLE_LIMIT.
+   IDLE_LIMIT, and in release 1.1 AXI_ATTR if the fabric needs other cache or
+   protection attributes than 0011 and 000.
 3. Clear the header (at least bytes 12 and 13) of every slot in DRAM, because
    sequence numbers start again at 0 after a reset and an old header cannot be
    told from a new one.
@@ -52,7 +80,9 @@ up to 100 MHz with scan_en and scan_mode at 1. scan_en is timed in the shift
 mode as a scan input against both shift clocks, with half the shift period
 outside the block, so the tester must change it at least that long before the
 next clock edge. Its tree to every scan-enable and clock-gate test-enable pin
-has +3.65 ns of setup at SS and +14.2 ps of hold at FF (run r12).
+has +3.65 ns of setup at SS and +14.2 ps of hold at FF (run r12). Chains 0 to
+13 have 610 stages in 1.0 (608 for chain 14 and 136 for chain 15), and in
+1.1 chain 2 has 624, so a 1.1 pattern needs 624 shift cycles.
 
 MBIST
 -----
