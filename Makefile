@@ -379,10 +379,10 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/bench
 
 # Release 1.1: the patched copy's model and case files, and its bench with mutants and coverage
-test-model-eco: $(ECO_SRC)/design.json
+test-model-eco: eco-sources
 	cd $(ECO_SRC) && python3 -m unittest && python3 model/gen_cases.py --check
 
-bench-eco: $(ECO_SRC)/design.json
+bench-eco: eco-sources
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/bench-eco
 
 ci: test-model bench test-model-eco bench-eco ci-flow
