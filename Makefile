@@ -605,7 +605,8 @@ $(HANDOFF_DIR)/ir/ir_report.rpt: $(HANDOFF_DONE) scripts/ir_report.py
 	  --out $@
 
 $(HANDOFF_DIR)/README.txt: handoff-views $(HANDOFF_FILES) scripts/handoff_readme.py
-	python3 scripts/handoff_readme.py --dir $(HANDOFF_DIR) --signoff $(HANDOFF_SIGNOFF) --stamp $(HANDOFF_DONE) -o $@
+	python3 scripts/handoff_readme.py --dir $(HANDOFF_DIR) --signoff $(HANDOFF_SIGNOFF) --stamp $(HANDOFF_DONE) \
+	  --layout $(HANDOFF_LAYOUT) --views $(HANDOFF_VIEWS_TARGET) -o $@
 
 # MUTANT PROOFS
 # Equivalence of the mutated RTL with the RTL for the mutants that survive every bench. The work

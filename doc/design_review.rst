@@ -230,7 +230,7 @@ The change was reviewed the same way, and E1 to E3 are its findings.
        exceptions, with the reason. The port buffers leave tie nets that other
        constant outputs share, so no tie cell is left unloaded or removed.
        Logic and netlist are not kept.
-     - frozen check of the ECO's sign-off
+     - frozen check of the ECO's sign-off (runs r14 and r15)
    * - E2
      - The bench already has twelve runs, the specification's limit, so a new
        run fails the bench check, and a new plusarg renames a run that the
@@ -240,7 +240,8 @@ The change was reviewed the same way, and E1 to E3 are its findings.
      - New cases go into the existing runs through their case files, and
        every plusarg stays. The unlisted probe moves to 0x13. The AXI monitor
        compares each burst with the value last written to AXI_ATTR.
-     - all twelve runs of the ECO bench on the RTL and both netlists; errors
+     - all twelve runs of the ECO bench on the RTL and both netlists (bench
+       and gatesim of the ECO's sign-off, r14 and r15, and CI); errors
        (probe at 0x13)
    * - E3
      - With the writer disabled the host writes AXI_ATTR = 0x4, and every

@@ -28,14 +28,14 @@ def wrap(text, first="", rest=""):
     return textwrap.wrap(text, width=96, initial_indent=first, subsequent_indent=rest)
 
 
-def describe(name):
+def describe(name, layout, views):
     """Source and note of a hand-off file, by its name."""
     fixed = {
-        f"{TOP}.gds": ("build/final/final.gds, the KLayout merge of the final DEF",
+        f"{TOP}.gds": (f"{layout}/final.gds, the KLayout merge of the final DEF",
                        "the memories have no layout in the kit and stand as their LEF pins"),
-        f"{TOP}.v": ("build/final/final.odb, write_verilog in the layout tool",
+        f"{TOP}.v": (f"{layout}/final.odb, write_verilog in the layout tool",
                      "no supply pins; fillers and taps left out"),
-        f"{TOP}.pg.v": ("build/final/final.odb, write_verilog -include_pwr_gnd",
+        f"{TOP}.pg.v": (f"{layout}/final.odb, write_verilog -include_pwr_gnd",
                         "with VDD and VSS; fillers and taps left out"),
         f"{TOP}_SS.spef": ("sign-off's extraction, parasitics/SS.spef", "slow corner"),
         f"{TOP}_FF.spef": ("sign-off's extraction, parasitics/FF.spef", "fast corner"),
@@ -54,11 +54,11 @@ def describe(name):
         return ("scripts/power_report.py on the power check's activity", "memory rows are estimates")
     match = re.fullmatch(rf"views/{TOP}_(\w+)_(ss|ff)\.lib", name)
     if match:
-        return ("make views", f"timing model, mode {match.group(1)}, {match.group(2).upper()} corner")
+        return (f"make {views}", f"timing model, mode {match.group(1)}, {match.group(2).upper()} corner")
     if name == f"views/{TOP}.lef":
-        return ("make views", "LEF abstract")
+        return (f"make {views}", "LEF abstract")
     if name == f"views/{TOP}_pins.csv":
-        return ("make views", "pin order")
+        return (f"make {views}", "pin order")
     raise HandoffError(f"no description for {name}")
 
 
@@ -67,6 +67,8 @@ def main():
     parser.add_argument("--dir", required=True, help="hand-off folder")
     parser.add_argument("--signoff", required=True, help="sign-off run folder")
     parser.add_argument("--stamp", required=True, help="stamp of the sign-off inputs")
+    parser.add_argument("--layout", default="build/final", help="folder of the final database")
+    parser.add_argument("--views", default="views", help="make target that built the views")
     parser.add_argument("-o", dest="out", required=True)
     args = parser.parse_args()
 
@@ -81,7 +83,7 @@ def main():
         for kind in (".lef", ".lib", ".csv", ".sdc", ".spef", ".gds", ".v", ".rpt"):
             if not any(name.endswith(kind) for name in names):
                 raise HandoffError(f"no {kind} file in {args.dir}")
-        rows = [(name, *describe(name)) for name in names]
+        rows = [(name, *describe(name, args.layout, args.views)) for name in names]
         same_rc = spef_digest(os.path.join(args.dir, f"{TOP}_SS.spef")) == \
             spef_digest(os.path.join(args.dir, f"{TOP}_FF.spef"))
         corner_notes = report["checks"].get("corners", {}).get("notes", [])
@@ -99,7 +101,7 @@ def main():
     lines += wrap(f"{TOP} is a flat block in the ASAP7 kit with {figures['placed_cells']:,.0f} placed cells, memory "
                   f"macros and two clocks, clk_core at {figures['period_clk_core_ns']} ns and clk_ring at "
                   f"{figures['period_clk_ring_ns']} ns. Every file here comes from the final database in "
-                  f"build/final and the sign-off run in build/signoff/{TOP}, whose verdict was "
+                  f"{args.layout} and the sign-off run in {args.signoff}, whose verdict was "
                   f"SIGNOFF {report['verdict']}. The inputs of that run are listed with their hashes in {args.stamp}.")
     lines += ["", "Files", "-----", f"{'file':<{width}}  {'built from':<{source_width}}  note"]
     lines += [f"{name:<{width}}  {source:<{source_width}}  {note}" for name, source, note in rows]
