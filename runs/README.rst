@@ -48,6 +48,8 @@ leave out filler cells.
      - `release 1.0 <r13_release.rst>`_
    * - r14
      - `the release 1.1 ECO on the 1.0 database <r14_eco.rst>`_
+   * - r15
+     - `release 1.1 <r15_release.rst>`_
    * - mutant 7
      - `the window that r12 named does not exist; proof undecided <mutant7_window.rst>`_
    * - checks
