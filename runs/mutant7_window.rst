@@ -48,7 +48,7 @@ which is a pass:
 * The assumption itself at block scope, with ring, transpose, column input,
   registers, MBIST and memories cut to free outputs, by property-directed
   reachability: no verdict after 25 to 50 minutes, with and without an AXI
-  assumption and with 16 helper invariants that hold in every bench run.
+  assumption and with 16 auxiliary invariants that hold in every bench run.
   k-induction fails on the master's count of AW, W and B handshakes when
   write responses are free.
 

@@ -187,8 +187,8 @@ directions. Its result::
   drives rw_last and rw_flush high while rw_valid is low. The row assembler
   reads both only with ``rw_valid & rw_ready``, and with it wired in (all
   other inputs free) the mutant is equivalent. The proof uses hints that
-  eqcheck checks (at each stage a valid last word is a data word), and reads
-  each clock gate as the enable of its flip-flops, which eqcheck proved of
+  the equivalence checker checks (at each stage a valid last word is a data word), and reads
+  each clock gate as the enable of its flip-flops, which the equivalence checker proved of
   both netlists first.
 * 7 ended without an answer at the whole block, so it is not proved and
   stays a survivor. Reading the RTL leaves one window open: when the packer
