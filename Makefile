@@ -259,8 +259,8 @@ $$(patsubst $(3)/$(TOP)_%.lib,$(3)/%/inputs.sha,$$($(1)_TIMING)): $(3)/%/inputs.
 	+$$(call stamp,$(3)/final.sha $$(call sdc_files,$$(view_mode)) $$(VIEW_LIBS_$$(view_corner)) flow/setup.tcl flow/timing_model.tcl tools/pnr_stage.tcl tools/tools.mk tools/views.mk,)
 
 $$($(1)_TIMING): $(3)/$(TOP)_%.lib: $(3)/%/inputs.sha
-	sed -e '/^ *set_driving_cell /s/\[all_inputs\]/[all_inputs -no_clocks]/' constraints/$$(view_mode)/drive.sdc > $(3)/$$*/drive.sdc
-	@if grep '^ *set_driving_cell ' $(3)/$$*/drive.sdc | grep -q -v -e '-no_clocks'; then \
+	sed -e '/^[[:space:]]*set_driving_cell[[:space:]]/s/\[all_inputs\]/[all_inputs -no_clocks]/' constraints/$$(view_mode)/drive.sdc > $(3)/$$*/drive.sdc
+	@if grep '^[[:space:]]*set_driving_cell[[:space:]]' $(3)/$$*/drive.sdc | grep -q -v -e '-no_clocks'; then \
 	  echo "views: constraints/$$(view_mode)/drive.sdc may give a clock port a driving cell"; exit 1; fi
 	$$(call layout_stage,timing_model,$(3)/$$*,$$(call view_env,$(2),$(3)))
 	@cd $(3)/$$* && echo "$$*: $$$$(paste timing_model.wns.rpt timing_model.hold.rpt)"

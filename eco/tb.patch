@@ -423,7 +423,7 @@ diff -ruN a/tb/spw_tb_axi_monitor.sv b/tb/spw_tb_axi_monitor.sv
          if (awlen > 15)
            fail($sformatf("awlen %0d above 15", awlen));
          if (awaddr[3:0] != 0)
-@@ -243,6 +264,8 @@
+@@ -250,6 +271,8 @@
      prev_wready = wready;
      prev_awaddr = awaddr;
      prev_awlen = awlen;

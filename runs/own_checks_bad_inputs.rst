@@ -39,3 +39,129 @@ each is one ``sed`` line on ``build/final/final.v``, given here.
 A first try of the scan and static runs without ``FLOW_LEFS`` in the
 environment also failed (``inputs unreadable``), as a check that cannot read
 its inputs must.
+
+The guards of the timing models
+-------------------------------
+
+The timing model stage has three guards, and each was run once on a bad input
+for the func mode at the SS corner, made from the final layout of 1.0
+(``build/final/final.odb``, ``final.def`` and ``final.spef``). These were
+development runs in a scratch build folder with ``THREADS=4``, and ``make``
+does not rerun them. The bad inputs are not kept. How each was made is given
+below.
+
+The good input passes. With a scratch ``BUILD`` whose ``final/`` links to the
+1.0 files, ``make BUILD=<scratch> THREADS=4
+<scratch>/views/plover_spw_func_ss.lib`` ran only the view rule (checked
+first with ``make -n``) and ended with exit 0 and
+``func_ss: worst slack max 15.9  worst slack min 43.7``. The model is
+identical to the committed ``views/plover_spw_func_ss.lib``. The stage
+started by hand with the view rule's environment passed as well and wrote
+the same file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - guard
+     - bad input
+     - result
+   * - derates (``flow/timing_model.tcl``)
+     - a copy of ``constraints/func`` whose ``clocks.sdc`` has
+       ``set_timing_derate -late -cell_delay 1.08`` in place of 1.05, with
+       the late net derate left at 1.05. The stage was started by hand with
+       the view rule's environment and ``FLOW_SDC`` naming the copies.
+     - exit 2 at line 39, after the model was written but before the view:
+       ``timing_model: the constraints give no single design-wide late
+       derate for cells and nets``
+   * - memory to output (``flow/timing_model.tcl``)
+     - a copy of ``final.odb`` in which the drivers of two nets were
+       swapped in a session of the layout tool (``read_db``, ``disconnect``
+       and ``connect`` on the two pins, ``write_db``). The memory pin
+       ``u_lz.u_chain0.u_mem/rd_out[0]`` now drives ``col_ready``, and
+       ``output378/Y`` drives the memory's net ``_09297_``. A copy of
+       ``final.spef`` had the same two pin names swapped by ``sed`` (six
+       lines). The model was built by ``make`` on that folder.
+     - ``make`` exit 2 (recipe ``Error 1``), stopped at line 53 with
+       ``timing_model: a path runs from a memory to an output port``
+   * - clock driver in ``drive.sdc`` (view rule of the Makefile)
+     - a copy of ``constraints/func/drive.sdc`` with
+       ``set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [get_ports clk_core]``
+       appended, fed through the recipe's ``sed`` and ``grep`` lines by
+       hand, because the recipe reads the committed file
+     - exit 1 with ``views: constraints/func/drive.sdc may give a clock port
+       a driving cell``. The unchanged file passes the same lines with exit
+       0, its one ``set_driving_cell`` line ending in
+       ``[all_inputs -no_clocks]``.
+
+The first try of the memory input changed the database alone, and the stage
+stopped earlier, in ``read_spef``, because the SPEF still named the old
+drivers (``STA-1647`` and ``STA-1654`` on ``col_ready`` and ``_09297_``). The
+SPEF was edited to match for that reason. A copy of ``final.odb`` written by
+``read_db`` and ``write_db`` with no edit, read with the original SPEF,
+passed and gave the committed model, so the rewrite alone does not trip the
+guard.
+
+Only func_ss was run, and not on the 1.1 layout. The ``drive.sdc`` guard
+then matched only lines that begin with spaces and ``set_driving_cell``, and a
+further try with the same extra line indented by a tab passed the recipe's
+lines with exit 0. The recipe's ``sed`` and ``grep`` now match any leading
+white space (``[[:space:]]``), and the tab-indented line fed through the new
+lines stops with exit 1. The rebuilt 1.0 and 1.1 views are byte for byte the
+committed ones. The derate guard reads only the line form
+``set_timing_derate -early|-late -cell_delay|-net_delay VALUE``, so a derate
+written in another form would pass it unseen. That was not tried.
+
+The write response check of the AXI monitor
+-------------------------------------------
+
+The bench's AXI monitor now fails a write response (BVALID and BREADY) that
+arrives with no burst outstanding. Before, such a response was passed by
+without a word. The monitor books the address and data handshakes of an edge
+before its response, so a burst whose AW and last W beat are taken on the
+same edge as the response still counts as outstanding. The older check, a
+response for a burst whose last beat has not been sent, is unchanged but for
+its message, which now gives the burst's address and the beats left.
+
+The bad input is the sign-off fault
+``tests/faults/axi_spurious_response.patch`` in both configurations. It makes
+the bench's AXI slave raise BVALID for one cycle with nothing outstanding,
+once, when the first header of the run has its response and no burst is
+open. The fault entries name the workload run. In the planted copy all twelve
+runs failed in both releases, and each stopped on the monitor's line alone.
+In the workload run of 1.0 it reads::
+
+   BENCH FAIL axi monitor: write response with no burst outstanding (edge 3184, t=3536.869 ns)
+
+These were development runs, with ``-j 4`` and the run folders given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - run folder
+     - result
+   * - ``signoff/plover_spw.toml --only faults``
+     - ``/var/cache/h2_axi/so_faults``
+     - ``PASS faults 2 of 2 items passed``
+   * - ``signoff/plover_spw_eco.toml --only faults``
+     - ``/var/cache/h2_axi/so_faults_eco``
+     - ``PASS faults 2 of 2 items passed``
+
+On the good sources the new check stayed quiet. Bench, coverage, mutants and
+gatesim passed in both releases, with 16 of 16 bench items and 24 of 24
+gatesim items each. The 1.1 runs read a fresh patched copy through
+``-D eco``. No mutant run failed on either response check, and 1.0 still
+catches 28 of 30 mutants, with 7 and 26 surviving. In 1.1 this run set
+mutant 26 aside by rule instead and caught its replacement (29 of 30), where
+the last full 1.1 run had it as a survivor. The response checks play no part
+in that.
+
+A scratch copy of the slave, not kept, answered a six-beat data burst after
+its first beat. The random run then failed on the older check with
+``response before the last beat of its burst at 0000001a7fd60010 (6 beats
+left)``.
+
+In the 1.1 faults run the clean bench read the patched copy that was already
+in ``build/eco/src``. That copy was made before the monitor changed, so it
+ran the old monitor. The planted copy makes its own sources again, so the
+fault ran against the new one.

@@ -229,10 +229,17 @@ module spw_tb_axi_monitor (
         flights[current].left--;
       end
     end
-    if (b_go && flights.size() > 0) begin
-      if (flights[0].left != 0 && enabled)
-        fail("response before the last beat of its burst");
-      void'(flights.pop_front());
+    // An AW and a last W beat taken on this edge are already counted above, so a
+    // response on the same edge as the last beat is not flagged here.
+    if (b_go) begin
+      if (flights.size() == 0) begin
+        if (enabled) fail("write response with no burst outstanding");
+      end else begin
+        if (flights[0].left != 0 && enabled)
+          fail($sformatf("response before the last beat of its burst at %h (%0d beats left)", flights[0].addr,
+                         flights[0].left));
+        void'(flights.pop_front());
+      end
     end
     if (!rst_cold_n)
       flights.delete();
