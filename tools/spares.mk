@@ -1,0 +1,10 @@
+# SPARE CELLS (laypnr)
+# The stage's first session holds the 1.1 wiring as special nets, whose shapes the placement check
+# counts as blocking the cells under them, so that session ends with no checks of the tool's own.
+# The session that reads the spliced layout back makes them. Global routing there runs without
+# timing (GRT-0300, GRT-0301), since it routes only the tie nets.
+PNR_CHECKS_spares =
+PNR_ALLOW_spares = GRT-0300 GRT-0301
+PNR_CHECKS_spares_db = placement power_grid routed route_violations
+PNR_CHECKS_spares_timing = clocked timed
+SPARES_HOOKS := tools/spares_hooks.tcl
