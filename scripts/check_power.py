@@ -176,6 +176,10 @@ def main():
             netlist = Netlist(args.netlist)
             netlist.connect(lef_pins(lef_files()))
             same_design(netlist, args.def_file)
+            spares = netlist.idle_spares()
+            if spares:
+                print(f"check_power: {len(spares)} idle spare cells in the layout; every window counts their "
+                      f"leakage, and their tied inputs never toggle")
             for name, test, start_key, end_key in WINDOWS:
                 windows[name] = activity(args, name, test, start_key, end_key, netlist)
         except (NetlistError, RunError, saif.SaifError, OSError) as error:

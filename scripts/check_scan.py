@@ -72,7 +72,11 @@ def main():
         args.netlist = snapshot(args.work, args.netlist)[0]
         netlist = Netlist(args.netlist)
         netlist.connect(lef_pins(lef_files()))
-        scan_flops = {name for name, (master, _) in netlist.instances.items() if master.startswith("SDF")}
+        # Idle spare flip-flops are scan cells outside every chain, with all their inputs tied low.
+        spares = netlist.idle_spares()
+        scan_flops = {name for name, (master, _) in netlist.instances.items()
+                      if master.startswith("SDF") and name not in spares}
+        spare_flops = sum(1 for name in spares if netlist.instances[name][0].startswith("SDF"))
         for chain in range(CHAINS):
             try:
                 traced[chain] = trace_chain(netlist, chain)
@@ -84,7 +88,11 @@ def main():
             if strays:
                 failures.append(f"chain {chain}: {len(strays)} flip-flops not on {wanted}, such as {strays[0]}")
         on_chains = sum(len(flops) for flops, _ in traced.values())
-        print(f"check_scan: {len(scan_flops)} scan flip-flops in {netlist_name}, {on_chains} on traced chains")
+        print(f"check_scan: {len(scan_flops)} scan flip-flops in {netlist_name}, {on_chains} on traced chains, "
+              f"{spare_flops} idle spare flip-flops apart")
+        for chain, (flops, _) in traced.items():
+            if spares & set(flops):
+                failures.append(f"chain {chain} passes the spare {sorted(spares & set(flops))[0]}")
         if len(traced) == CHAINS and on_chains != len(scan_flops):
             failures.append(f"{len(scan_flops) - on_chains} scan flip-flops are on no chain")
     except (NetlistError, RunError, OSError) as error:

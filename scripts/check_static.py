@@ -22,13 +22,14 @@ AREA = re.compile(r"^static: area (\w+) (\d+) ([\d.]+)$")
 UNPLACED = re.compile(r"^static: unplaced (\d+)$")
 
 
-def gating(netlist, failures):
-    """Share of flip-flops whose clock passes a clock gate on the way from its port."""
+def gating(netlist, spares, failures):
+    """Share of flip-flops whose clock passes a clock gate on the way from its port. Idle spare
+    flip-flops have their clocks tied low, so they are neither gated nor ungated and are left out."""
     gated = collections.Counter()
     total = collections.Counter()
     free = collections.Counter()
     for name, (master, _) in netlist.instances.items():
-        if not FLOP.match(master):
+        if not FLOP.match(master) or name in spares:
             continue
         try:
             port, gates = netlist.clock_source(name)
@@ -137,16 +138,22 @@ def main():
         print("FAIL static: inputs unreadable")
         return 1
 
+    # SPARE CELLS
+    spares = netlist.idle_spares()
+    spare_flops = sum(1 for name in spares if FLOP.match(netlist.instances[name][0]))
+    print(f"check_static: {len(spares)} idle spare cells with their inputs tied low, {spare_flops} of them "
+          f"flip-flops; both shares below count functional cells alone")
+
     # CLOCK GATING
-    share, flops = gating(netlist, failures)
+    share, flops = gating(netlist, spares, failures)
     print(f"check_static: {share:.1f}% of {flops} flip-flops behind a clock gate (at least {MIN_GATED_PCT:.0f}%)")
     if share < MIN_GATED_PCT:
         failures.append(f"gated share {share:.1f}% below {MIN_GATED_PCT:.0f}%")
 
     # THRESHOLD MIX
-    cells = [master for master, _ in netlist.instances.values()
+    cells = [master for name, (master, _) in netlist.instances.items()
              if master.endswith(("_ASAP7_75t_R", "_ASAP7_75t_L", "_ASAP7_75t_SL"))
-             and not re.match(r"(TAPCELL|FILLER|DECAP)", master)]
+             and not re.match(r"(TAPCELL|FILLER|DECAP)", master) and name not in spares]
     slvt = sum(1 for master in cells if master.endswith("_SL"))
     slvt_share = 100.0 * slvt / len(cells) if cells else 100.0
     print(f"check_static: {slvt} SLVT of {len(cells)} cells, {slvt_share:.1f}% (at most {MAX_SLVT_PCT:.0f}%)")
@@ -183,6 +190,8 @@ def main():
     if len(failures) > 40:
         print(f"check_static: {len(failures) - 40} more problems")
     summary = f"gated {share:.1f}%, SLVT {slvt_share:.1f}%"
+    if spares:
+        summary += f" ({len(spares)} idle spares apart)"
     if utilization is not None:
         summary += f", utilization {utilization:.1f}%"
     summary += f", {low} of {enables} SRAM enables low when idle"

@@ -1,5 +1,6 @@
 import re
 
+SPARE = re.compile(r"^spare_g\d+_[a-z0-9]+_\d+$")
 IDENTIFIER = r"(?:\\\S+|[A-Za-z_][\w$]*)"
 PORT_DECLARATION = re.compile(r"^(input|output|inout|wire)\s+(?:\[(\d+):(\d+)\]\s+)?(" + IDENTIFIER + r")$")
 INSTANCE = re.compile(r"^(" + IDENTIFIER + r")\s+(" + IDENTIFIER + r")\s*\((.*)\)$", re.S)
@@ -85,6 +86,29 @@ class Netlist:
                     self.drivers[net] = (name, pin)
                 else:
                     self.loads.setdefault(net, []).append((name, pin))
+
+    def idle_spares(self):
+        """Spare cells (spare_gNN_KIND_M) whose every pin but their outputs is on the net of a tie-low cell.
+        A spare that a metal-only change has put to use is no longer idle and counts as logic."""
+        idle = set()
+        for name, (master, pins) in self.instances.items():
+            if not SPARE.match(name) or master.startswith("TIELO"):
+                continue
+            tied = True
+            for pin, net in pins.items():
+                driver = self.drivers.get(net)
+                if driver == (name, pin):
+                    continue
+                if driver is None or not self.instances[driver[0]][0].startswith("TIELO"):
+                    tied = False
+            if tied:
+                idle.add(name)
+        for name, (master, pins) in self.instances.items():
+            if SPARE.match(name) and master.startswith("TIELO"):
+                loads = [load for net in pins.values() for load, _ in self.loads.get(net, [])]
+                if loads and all(load in idle for load in loads):
+                    idle.add(name)
+        return idle
 
     def clock_source(self, instance, pin="CLK"):
         """Clock port behind a clock pin and the clock gates on the way, through buffers and inverters."""
