@@ -8,6 +8,7 @@ PARAMETERS := $(if $(COMPARE_BYTES),COMPARE_BYTES=$(COMPARE_BYTES))
 include tools/tools.mk
 include tools/proofs.mk
 include tools/eco.mk
+include tools/spares.mk
 
 # KIT
 FLOW_HOME ?= /opt/orfs/flow
@@ -256,7 +257,7 @@ $(3)/$(TOP).lef: $(3)/abstract/inputs.sha
 # The copy of drive.sdc moves its driving cell off the clock ports, and stops where a
 # set_driving_cell line is written in another form and might still reach them.
 $$(patsubst $(3)/$(TOP)_%.lib,$(3)/%/inputs.sha,$$($(1)_TIMING)): $(3)/%/inputs.sha: $(3)/final.sha FORCE | $(FAST_LIBS)
-	+$$(call stamp,$(3)/final.sha $$(call sdc_files,$$(view_mode)) $$(VIEW_LIBS_$$(view_corner)) flow/setup.tcl flow/timing_model.tcl tools/pnr_stage.tcl tools/tools.mk tools/views.mk,)
+	+$$(call stamp,$(3)/final.sha $$(call sdc_files,$$(view_mode)) $$(VIEW_LIBS_$$(view_corner)) flow/setup.tcl flow/timing_model.tcl flow/spare_constraints.tcl tools/pnr_stage.tcl tools/tools.mk tools/views.mk,)
 
 $$($(1)_TIMING): $(3)/$(TOP)_%.lib: $(3)/%/inputs.sha
 	sed -e '/^[[:space:]]*set_driving_cell[[:space:]]/s/\[all_inputs\]/[all_inputs -no_clocks]/' constraints/$$(view_mode)/drive.sdc > $(3)/$$*/drive.sdc
@@ -293,11 +294,13 @@ SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)
 SIGNOFF_VERDICT := $(BUILD)/signoff/$(TOP).verdict
 SIGNOFF_FLAGS ?=
 
-# Release 1.0 and the release 1.1 ECO are signed off one after the other. The ECO starts from
-# 1.0's sign-off parasitics, and it is signed off even when 1.0 fails; the target fails if either does.
+# Releases 1.0, 1.1 and 1.2 are signed off one after the other. The 1.1 ECO starts from 1.0's
+# sign-off parasitics and 1.2 from the 1.1 layout. Each is signed off even when an earlier one fails,
+# and the target fails if any does.
 .PHONY: signoff-1.0 signoff-1.1
 signoff:
-	$(MAKE) signoff-1.0; first=$$?; $(MAKE) signoff-1.1; second=$$?; test $$first -eq 0 -a $$second -eq 0
+	$(MAKE) signoff-1.0; first=$$?; $(MAKE) signoff-1.1; second=$$?; $(MAKE) signoff-1.2; third=$$?; \
+	  test $$first -eq 0 -a $$second -eq 0 -a $$third -eq 0
 
 # The inputs are stamped before the run and the stamp is kept only if both pass, so that an input
 # edited during the run leaves the stamp stale (see HANDOFF).
@@ -508,12 +511,102 @@ signoff-1.1: $(ECO_FINAL_DIR)/final.gds eco-views
 	$(MAKE) -k checks $(ECO_CHECKS); checks=$$?; test "$$(cat $(ECO_SIGNOFF_VERDICT))" = 0 -a $$checks -eq 0
 	@mv $(ECO_SIGNOFF_DONE).new $(ECO_SIGNOFF_DONE)
 
+# RELEASE 1.2 SPARE CELLS
+# Groups of spare cells on the routed 1.1 layout, for later metal-only changes. Release 1.2 has
+# 1.1's function, sources and synthesis. The grid pitch is the tap distance of the floorplan and the
+# halo its macro halo.
+SPARES_DIR := $(BUILD)/spares
+SPARES_SITES_DIR := $(SPARES_DIR)/sites
+SPARES_SITES := $(SPARES_SITES_DIR)/sites.tcl
+SPARES_FINAL_DIR := $(SPARES_DIR)/final
+SPARES_GRID := --pitch 25 --halo 1.08
+
+$(SPARES_SITES_DIR)/inputs.sha: FORCE | $(ECO_FINAL_DIR)/final.odb
+	$(call stamp,$(ECO_FINAL_DIR)/final.def scripts/spare_sites.py scripts/def_pins.py,$(LEFS) $(SPARES_GRID))
+
+$(SPARES_SITES): $(SPARES_SITES_DIR)/inputs.sha
+	python3 scripts/spare_sites.py --def $(ECO_FINAL_DIR)/final.def --lef $(LEFS) $(SPARES_GRID) \
+	  --tcl $@ --report $(SPARES_SITES_DIR)/sites.json
+
+.PHONY: spares-sites spares-layout spares-gds spares-picture spares-table
+spares-sites: $(SPARES_SITES)
+
+# The stage places the groups and routes their tie nets with the 1.1 wiring held, the splice
+# writes the 1.1 DEF back with the new cells and tie nets, and the last two sessions read it in
+# for the database, the netlist, the checks and the extracted timing.
+$(SPARES_FINAL_DIR)/inputs.sha: FORCE | $(SPARES_SITES) $(TECH_LEF)
+	$(call stamp,$(ECO_FINAL_DIR)/final.def $(SPARES_SITES) $(LAYOUT_LEFS) $(FLOW_SDC) flow/setup.tcl flow/spares.tcl flow/spares_db.tcl flow/spares_timing.tcl flow/spare_constraints.tcl scripts/spare_splice.py tools/pnr_stage.tcl tools/tools.mk tools/spares.mk $(SPARES_HOOKS),$(LIBS) $(THREADS))
+
+$(SPARES_FINAL_DIR)/final.odb: $(SPARES_FINAL_DIR)/inputs.sha
+	$(call layout_stage,spares,$(SPARES_FINAL_DIR),FLOW_INPUT_DEF=$(ECO_FINAL_DIR)/final.def FLOW_SITES=$(SPARES_SITES) FLOW_HOOKS=$(SPARES_HOOKS) FLOW_LOG=$(SPARES_FINAL_DIR)/spares.log)
+	@grep -h '^spares:' $(SPARES_FINAL_DIR)/spares.log
+	python3 scripts/spare_splice.py --base $(ECO_FINAL_DIR)/final.def --scratch $(SPARES_FINAL_DIR)/scratch.def \
+	  -o $(SPARES_FINAL_DIR)/final.def --report $(SPARES_FINAL_DIR)/splice.json
+	$(call layout_stage,spares_db,$(SPARES_FINAL_DIR),FLOW_INPUT_DEF=$(SPARES_FINAL_DIR)/final.def)
+
+$(SPARES_FINAL_DIR)/final.spef: $(SPARES_FINAL_DIR)/final.odb
+	$(call layout_stage,spares_timing,$(SPARES_FINAL_DIR),FLOW_INPUT_DB=$(SPARES_FINAL_DIR)/final.odb)
+	@cd $(SPARES_FINAL_DIR) && paste spares.wns.rpt spares.tns.rpt spares.hold.rpt
+
+spares-layout: $(SPARES_FINAL_DIR)/final.spef
+
+$(SPARES_FINAL_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(SPARES_FINAL_DIR)/final.odb
+	sed -e 's@<lef-files>.*</lef-files>@$(foreach lef,$(LAYOUT_LEFS),<lef-files>$(abspath $(lef))</lef-files>)@' $< > $@
+
+$(SPARES_FINAL_DIR)/final.gds: $(SPARES_FINAL_DIR)/final.spef $(SPARES_FINAL_DIR)/klayout.lyt $(GDS_CELLS)
+	GDS_ALLOW_EMPTY='fake.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(TOP) -rd in_def=$(SPARES_FINAL_DIR)/final.def \
+	  -rd in_files='$(GDS_CELLS)' -rd out_file=$(SPARES_FINAL_DIR)/merged.gds -rd tech_file=$(SPARES_FINAL_DIR)/klayout.lyt \
+	  -rd layer_map= -rd seal_file= -r $(FLOW_HOME)/util/def2stream.py > $(SPARES_FINAL_DIR)/gds.log 2>&1 \
+	  || { tail -n 20 $(SPARES_FINAL_DIR)/gds.log; exit 1; }
+	python3 -c "$$gds_pins" $(SPARES_FINAL_DIR)/merged.gds
+	mv $(SPARES_FINAL_DIR)/merged.gds $@
+
+spares-gds: $(SPARES_FINAL_DIR)/final.gds
+
+# Views of the 1.2 layout. The spares add no port or arc, so the LEF abstract and pin table are
+# compared with 1.0's committed ones. The timing models give the block's cell area, which the
+# spares raise, so they are committed apart in views/spares.
+SPARES_VIEWS_DIR := $(SPARES_DIR)/views
+spares-views_COMMITTED = $(spares-views_TIMING)
+$(eval $(call view_rules,spares-views,$(SPARES_FINAL_DIR),$(SPARES_VIEWS_DIR),views/spares))
+
+# Group table for the integration notes, from the final DEF
+doc/spare_groups.csv: $(SPARES_FINAL_DIR)/final.odb scripts/spare_table.py
+	python3 scripts/spare_table.py --def $(SPARES_FINAL_DIR)/final.def --sites $(SPARES_SITES_DIR)/sites.json -o $@
+
+spares-table: doc/spare_groups.csv
+
+spares-picture: $(SPARES_FINAL_DIR)/final.odb
+	rm -f runs/spares.png
+	PICTURE_DEF=$(SPARES_FINAL_DIR)/final.def PICTURE_PNG=runs/spares.png QT_QPA_PLATFORM=offscreen \
+	  klayout -zz -r scripts/spare_picture.py > $(SPARES_FINAL_DIR)/picture.log 2>&1
+	test -s runs/spares.png
+
+# SIGN-OFF OF RELEASE 1.2
+# The own checks read the 1.2 netlist and parasitics with 1.1's bench, since the function is 1.1's.
+SPARES_SIGNOFF_CONFIG := signoff/$(TOP)_spares.toml
+SPARES_SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)-spares
+SPARES_SIGNOFF_VERDICT := $(BUILD)/signoff/$(TOP)-spares.verdict
+SPARES_SIGNOFF_DONE := $(BUILD)/signoff/$(TOP)-spares.done
+SPARES_CHECKS := CHECK_DIR=$(SPARES_FINAL_DIR) CHECK_SPEF_SS=$(SPARES_SIGNOFF_DIR)/parasitics/SS.spef \
+  CHECK_SPEF_FF=$(SPARES_SIGNOFF_DIR)/parasitics/FF.spef CHECK_WORK=$(SPARES_DIR)/checks CHECK_DESIGN=$(ECO_SRC)/design.json
+spares_signoff_inputs = python3 scripts/signoff_inputs.py --config $(SPARES_SIGNOFF_CONFIG) \
+  --also $(filter-out $(FINAL_DIR)/final.v,$(SIGNOFF_CHECK_FILES)) $(SPARES_FINAL_DIR)/final.v $(ECO_SRC)/design.json \
+  --setting '$(SIGNOFF_VERSION) $(filter-out --record,$(SIGNOFF_FLAGS))'
+
+.PHONY: signoff-1.2
+signoff-1.2: $(SPARES_FINAL_DIR)/final.gds spares-views
+	@rm -f $(SPARES_SIGNOFF_DONE) && mkdir -p $(BUILD)/signoff && $(spares_signoff_inputs) > $(SPARES_SIGNOFF_DONE).new
+	signoff run $(SPARES_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SPARES_SIGNOFF_DIR); echo $$? > $(SPARES_SIGNOFF_VERDICT)
+	$(MAKE) -k checks $(SPARES_CHECKS); checks=$$?; test "$$(cat $(SPARES_SIGNOFF_VERDICT))" = 0 -a $$checks -eq 0
+	@mv $(SPARES_SIGNOFF_DONE).new $(SPARES_SIGNOFF_DONE)
+
 # HANDOFF
-# Views for the chip's integration, from a signed-off database: release 1.1's by default, and
-# 1.0's with RELEASE=1.0. The sign-off target stamps the content of its inputs when it passes,
-# and the hand-off runs it again only when that stamp is missing or differs from the inputs as
-# they are now.
-RELEASE ?= 1.1
+# Views for the chip's integration, from a signed-off database: release 1.2's by default, and
+# 1.0's or 1.1's with RELEASE=1.0 or 1.1. The sign-off target stamps the content of its inputs
+# when it passes, and the hand-off runs it again only when that stamp is missing or differs from
+# the inputs as they are now.
+RELEASE ?= 1.2
 ifeq ($(RELEASE),1.0)
 HANDOFF_LAYOUT := $(FINAL_DIR)
 HANDOFF_CONFIG := $(SIGNOFF_CONFIG)
@@ -535,9 +628,20 @@ HANDOFF_SIGNOFF_TARGET := signoff-1.1
 HANDOFF_VIEWS_TARGET := eco-views
 HANDOFF_VIEW_FILES = $(eco-views_FILES)
 HANDOFF_CHECKS := $(ECO_DIR)/checks
+HANDOFF_DIR := $(BUILD)/handoff-1.1
+else ifeq ($(RELEASE),1.2)
+HANDOFF_LAYOUT := $(SPARES_FINAL_DIR)
+HANDOFF_CONFIG := $(SPARES_SIGNOFF_CONFIG)
+HANDOFF_SIGNOFF := $(SPARES_SIGNOFF_DIR)
+HANDOFF_DONE := $(SPARES_SIGNOFF_DONE)
+HANDOFF_INPUTS = $(spares_signoff_inputs)
+HANDOFF_SIGNOFF_TARGET := signoff-1.2
+HANDOFF_VIEWS_TARGET := spares-views
+HANDOFF_VIEW_FILES = $(spares-views_FILES)
+HANDOFF_CHECKS := $(SPARES_DIR)/checks
 HANDOFF_DIR := $(BUILD)/handoff
 else
-$(error RELEASE must be 1.0 or 1.1)
+$(error RELEASE must be 1.0, 1.1 or 1.2)
 endif
 HANDOFF_WORK := $(HANDOFF_DIR)_work
 HANDOFF_MODES := func shift mbist

@@ -251,3 +251,55 @@ The change was reviewed the same way, and E1 to E3 are its findings.
        while bit 1 is 0.
      - random and random +seed=2 (reserved codes written, read back and
        checked on every burst)
+
+Release 1.2 change review
+-------------------------
+
+Release 1.2 adds spare-cell groups to the routed 1.1 layout (plan, section
+Release 1.2 spare cells). The change was reviewed the same way, and S1 to S3
+below are its findings. Ids restart with each section, so these are not the
+S rows of the second reading above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - S1
+     - A group dropped into fill sites of the routed 1.1 layout can land
+       under 1.1 wires. Signals route on M2 to M7, so M2 wiring over the
+       footprint can block every access of a new pin, and the flip-flop's own
+       M2 pins and obstructions can short to it. Rerouting the 1.1 net breaks
+       the no-reroute target, and holding it leaves an open or a spacing
+       marker.
+     - high
+     - Sites are chosen by query: fill only, the cell's M2 clear of 1.1's M2
+       by the end-of-line keep-out, and a free access for every pin. The 1.1
+       nets are held as fixed metal while the tie nets route, a group with a
+       marker or an unreachable pin moves to its next candidate, and the
+       splice copies every 1.1 net from the 1.1 DEF.
+     - routing, frozen and goals checks of the 1.2 sign-off (nets_rerouted
+       at most 0); the stage's own rounds (runs r16 and r17)
+   * - S2
+     - The stage removes and refills fill under each group. If the frozen
+       check counts fill under placement, netlist or the cell counts, the
+       targets fail although no functional cell moved.
+     - medium
+     - Fill is excepted by its name pattern (FILLER*) with the spares
+       (spare_*), and the reason is written in the configuration. The goals
+       read cells added equal to the group table's 559, none moved, resized
+       or removed. The supplies of new cells are connected before the grid
+       check.
+     - frozen and goals checks of the 1.2 sign-off (runs r16 and r17)
+   * - S3
+     - The plan said utilization rises to about 54%. About 40 groups of a
+       dozen small cells add about 60 um2 to the 34,145 um2 core, so it ends
+       near 53.6%.
+     - low
+     - The plan gives the figure from the groups' cell area: 43 groups of
+       1.74 um2 are 74.6 um2, 0.22% of the core.
+     - static check on the 1.2 layout (runs r16 and r17)

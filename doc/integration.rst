@@ -6,6 +6,42 @@ query-offload card's ASIC, once per query pipeline. These notes cover what the
 chip team must provide around it and what it must do with it. Ports, registers
 and formats are in the interface note (Plover-SPW interface).
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with 43 groups of spare cells added to the routed
+layout, so that a later fix can be made in metal alone. Its function, ports,
+pins, pin order, outline and LEF abstract are 1.1's.
+
+* Every group holds two scan flip-flops (SDFHx1), an AOI22, an OAI22, an XOR2,
+  two NAND2, two NOR2, a BUFx2, two inverters and a tie-low cell, all RVT.
+  Their inputs, the flip-flops' clocks included, are on the group's tie net
+  spare_gNN_tie, and their outputs are open. Cells are named
+  spare_gNN_KIND_M.
+* ``doc/spare_groups.csv`` lists each group with its anchor (grid point, lane
+  channel or the unit it stands beside), the place of its tie-low cell and its
+  cells. 27 groups stand on a 25 um grid below the macro band, 12 in the four
+  lane channels between macro columns, and one beside each of u_regs,
+  u_axi_wr, u_pack and u_lz's control.
+* A metal-only fix moves a spare's inputs from its tie net to the new nets and
+  connects its output, on V1 to V7 and M2 to M7. A spare flip-flop that is
+  used takes its clock from the leaf net of the nearest register behind the
+  same clock gate and joins that register's scan chain (plan, section Using a
+  spare). Such a fix is a new release with its own sign-off.
+* The timing models of 1.2 are ``views/spares/plover_spw_MODE_CORNER.lib``.
+  They have 1.1's arcs, and their area is 74.6 um2 larger, the spares' cell
+  area.
+* ``make handoff`` packages 1.2 into ``build/handoff/``, ``make handoff
+  RELEASE=1.1`` packages 1.1 into ``build/handoff-1.1/`` and ``make handoff
+  RELEASE=1.0`` packages 1.0 into ``build/handoff-1.0/``.
+* The 1.0 layout, netlists and parasitics are the same from every commit
+  since the 1.0 release. The 1.0 timing models are not. Those of the 1.0
+  release commit 4aea4b0 have clock-to-output and clock-tree arcs without the
+  constraints' derates. Those committed in ``views/`` since cf6389b, which
+  ``make handoff RELEASE=1.0`` packages at any later commit, are derated as
+  the constraints (see Timing models). A chip team that took the 1.0 views
+  from 4aea4b0 should take the models again.
+
 Release 1.1
 -----------
 
@@ -22,8 +58,7 @@ ECO on the routed 1.0 database, which changes this for the chip team:
   and are held to the AXI budget of 500 ps like the other AXI outputs. In 1.0
   they were constant.
 * GDS, netlists, parasitics, SDC and power reports come from ``make
-  handoff``, which packages 1.1 into ``build/handoff/``; ``make handoff
-  RELEASE=1.0`` packages 1.0 into ``build/handoff-1.0/``.
+  handoff RELEASE=1.1``, which packages 1.1 into ``build/handoff-1.1/``.
 * 14 flip-flops are added, seven in the configuration bank of u_regs and
   seven in the address slice of u_axi_wr, on clock nets of the existing tree
   behind those banks' gates. Each joined the scan chain of its nearest

@@ -429,3 +429,121 @@ The ECO's own targets are limits of its sign-off configuration. The patch is
 cells may be added. No 1.0 cell may move or change size. The patch's nets and
 the nets on the pins of swept and new cells come to about 500, so at most 600
 nets may be routed again.
+
+Release 1.2 spare cells
+-----------------------
+
+Releases 1.0 and 1.1 hold no spare cells, so any later fix would need new base
+layers. Release 1.2 adds groups of spare cells to the routed 1.1 layout, so
+that a later revision can be made in metal alone. Function, ports, pins, pin
+order and outline stay as in 1.1, and the sources, synthesis and bench are
+1.1's.
+
+A group holds twelve spare cells and the tie-low cell that holds them. All
+are RVT, at the smallest sizes that the flow allows (``xp`` sizes are barred
+from the layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - count
+   * - dff
+     - SDFHx1_ASAP7_75t_R, the scan flip-flop of every register
+     - 2
+   * - aoi22, oai22
+     - AOI22x1_ASAP7_75t_R, OAI22x1_ASAP7_75t_R (a pair makes a 2:1 select)
+     - 1 each
+   * - xor2
+     - XOR2x2_ASAP7_75t_R, the layout's own XOR
+     - 1
+   * - nand2, nor2
+     - NAND2x1_ASAP7_75t_R, NOR2x1_ASAP7_75t_R
+     - 2 each
+   * - buf
+     - BUFx2_ASAP7_75t_R
+     - 1
+   * - inv
+     - INVx1_ASAP7_75t_R
+     - 2
+   * - tielo
+     - TIELOx1_ASAP7_75t_R
+     - 1
+
+Every input of the group, the flip-flops' CLK, D, SE and SI included, is on
+the group's tie net, and the outputs are open. The spare flip-flops are in no
+scan chain and are no clock-tree sink. A group is 6.43 um of cell width, or
+1.74 um2.
+
+* Count. The 1.1 layout has 51,202 cells without fill (taps and macros
+  included). One percent is 512 spares, so 43 groups of twelve, and 559 cells
+  with the tie cells. The site script derives the count from the layout and
+  stops if the grid and the unit groups come to more than 10% off it.
+* Grid. The pitch is the floorplan's tap distance, 25 um, and points stand
+  half a pitch inside the core. Below the macro band (under 68.28 um, the
+  band's halo) the grid gives 9 columns of 3 rows, 27 points. In the band only
+  the four 15 um lane channels between macro columns take points, on their
+  centre lines (x = 55.10, 97.34, 139.58 and 190.18 um) at the grid's next
+  three rows (89.66, 114.66 and 139.66 um), 12 points. The transpose channel
+  lies under the placement blockage that keeps it for the banks' pins, and the
+  east room is no channel and holds no logic, so neither takes a point.
+* Unit groups. One more group stands at the mean place of the registers of
+  each of u_regs, u_axi_wr, u_pack and u_lz's control (state, page tag, group
+  and clear counters, skip and the pipeline's valid bits), where fixes are
+  likeliest. That makes 43.
+* Sites. A cell may take only sites that hold fill in 1.1, never within the
+  1.08 um macro halo, under the pin-channel blockage or over a tap column. Its
+  own M2 (the flip-flop's pins and obstructions) must keep the M2 end-of-line
+  keep-out of 31 nm from every 1.1 wire and via along the track, and the
+  spacing of 18 nm across it. Every M1 pin needs a V1 landing on an M2 track
+  of its row with 100 nm of free track either way, and an M2 pin a free M3
+  track above it. A pin that 1.1 wiring covers could only be reached by
+  rerouting a 1.1 net.
+* Candidates. Each cell takes the nearest qualifying run of sites to its
+  anchor, tie cell first. The first anchor is the grid point, the next ones
+  lie on rings 3 um apart, turning by 90 degrees, and each group keeps four
+  candidate places.
+* Names. Cells are spare_gNN_KIND_M (NN the group, KIND as in the table, M
+  from 0) and the tie net spare_gNN_tie, so a change finds them by name
+  pattern. ``doc/spare_groups.csv`` lists every group with its anchor, the
+  place of its tie cell and its cells. It is generated from the layout by
+  ``make spares-table``.
+
+Spare-cell stage
+~~~~~~~~~~~~~~~~
+
+``scripts/spare_sites.py`` reads the 1.1 DEF and writes the candidates.
+``flow/spares.tcl`` reads the 1.1 DEF, removes the fill under each group,
+places the group's cells fixed and connects its tie net. Every 1.1 net then
+becomes a special net whose wires and vias are special shapes, so that the
+router takes them as fixed metal and routes the 43 tie nets alone, on M2 to
+M7. A group with a marker over it or a pin without access moves to its next
+candidate, and its tie net is routed again. The gaps are refilled.
+``scripts/spare_splice.py`` then writes the 1.1 DEF again with the new
+components and the routed tie nets added, and with every 1.1 net copied
+verbatim from the 1.1 DEF, so no 1.1 wire can change. It stops if a 1.1 cell
+other than fill moved, changed or went, if a new cell is neither a spare nor
+fill, or if a tie net reaches a cell that is no spare. The last two sessions
+read the spliced layout in, connect the supplies, check placement, supplies
+and routing, and extract it for timing. The GDS and the views are written as
+for 1.1.
+
+Using a spare
+~~~~~~~~~~~~~
+
+A metal-only change moves the spare's inputs from spare_gNN_tie to their new
+nets and connects its output. The cells, their M1 and the 1.1 supply grid stay,
+and only V1 to V7 and M2 to M7, the signal layers, change. A tie cell whose
+loads are all taken stays in place with its output open.
+
+* A spare flip-flop that joins a clock takes its CLK from the leaf net of the
+  nearest register behind the same clock gate, as the release 1.1 registers
+  did. The tree is not rebuilt. One more sink adds 0.45 fF (CLK, SS) and its wire
+  to that leaf, which moves its sinks by a few picoseconds, so hold and skew
+  are checked again at the change's sign-off.
+* Its SE and SI leave the tie net to join the chain of that register just
+  ahead of it, so the chain grows by one. A flip-flop left out of every chain
+  would not be shifted, and the scan check would fail it.
+* The own checks count a spare whose inputs are all on a tie-low net apart
+  from the functional cells. Once a spare is in use it counts as logic.

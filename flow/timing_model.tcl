@@ -1,7 +1,8 @@
 # The tree is built, so the port budgets read by setup count from the mean register arrival.
 set clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
-check_constraints timing_model
+source [file join [file dirname [info script]] spare_constraints.tcl]
+check_constraints_but_spares timing_model
 set_propagated_clock [all_clocks]
 
 # ROUTED PARASITICS

@@ -196,7 +196,9 @@ def main():
         lines.append(line)
         if line.strip().startswith("FOREIGN "):
             lines.append("  ORIGIN 0 0 ;")
-    for block in blocks:
+    # Supply pins follow the signal pins, whatever order the database keeps its pins in.
+    supplies = [block for block in blocks if any(re.match(r"\s*USE (POWER|GROUND) ;", line) for line in block)]
+    for block in [block for block in blocks if block not in supplies] + supplies:
         lines.extend(block)
     lines.append("  OBS")
     for layer in layers:
