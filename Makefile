@@ -534,8 +534,8 @@ spares-sites: $(SPARES_SITES)
 # The stage places the groups and routes their tie nets with the 1.1 wiring held, the splice
 # writes the 1.1 DEF back with the new cells and tie nets, and the last two sessions read it in
 # for the database, the netlist, the checks and the extracted timing.
-$(SPARES_FINAL_DIR)/inputs.sha: FORCE | $(SPARES_SITES) $(TECH_LEF)
-	$(call stamp,$(ECO_FINAL_DIR)/final.def $(SPARES_SITES) $(LAYOUT_LEFS) $(FLOW_SDC) flow/setup.tcl flow/spares.tcl flow/spares_db.tcl flow/spares_timing.tcl flow/spare_constraints.tcl scripts/spare_splice.py tools/pnr_stage.tcl tools/tools.mk tools/spares.mk $(SPARES_HOOKS),$(LIBS) $(THREADS))
+$(SPARES_FINAL_DIR)/inputs.sha: FORCE | $(SPARES_SITES) $(TECH_LEF) $(FAST_LIBS)
+	$(call stamp,$(ECO_FINAL_DIR)/final.def $(SPARES_SITES) $(LAYOUT_LEFS) $(FAST_LIBS) $(FLOW_SDC) flow/setup.tcl flow/spares.tcl flow/spares_db.tcl flow/spares_timing.tcl flow/spare_constraints.tcl scripts/spare_splice.py tools/pnr_stage.tcl tools/tools.mk tools/spares.mk $(SPARES_HOOKS),$(LIBS) $(THREADS))
 
 $(SPARES_FINAL_DIR)/final.odb: $(SPARES_FINAL_DIR)/inputs.sha
 	$(call layout_stage,spares,$(SPARES_FINAL_DIR),FLOW_INPUT_DEF=$(ECO_FINAL_DIR)/final.def FLOW_SITES=$(SPARES_SITES) FLOW_HOOKS=$(SPARES_HOOKS) FLOW_LOG=$(SPARES_FINAL_DIR)/spares.log)
@@ -545,7 +545,7 @@ $(SPARES_FINAL_DIR)/final.odb: $(SPARES_FINAL_DIR)/inputs.sha
 	$(call layout_stage,spares_db,$(SPARES_FINAL_DIR),FLOW_INPUT_DEF=$(SPARES_FINAL_DIR)/final.def)
 
 $(SPARES_FINAL_DIR)/final.spef: $(SPARES_FINAL_DIR)/final.odb
-	$(call layout_stage,spares_timing,$(SPARES_FINAL_DIR),FLOW_INPUT_DB=$(SPARES_FINAL_DIR)/final.odb)
+	$(call layout_stage,spares_timing,$(SPARES_FINAL_DIR),FLOW_INPUT_DB=$(SPARES_FINAL_DIR)/final.odb FLOW_FAST_LIBS='$(FAST_LIBS)')
 	@cd $(SPARES_FINAL_DIR) && paste spares.wns.rpt spares.tns.rpt spares.hold.rpt
 
 spares-layout: $(SPARES_FINAL_DIR)/final.spef
