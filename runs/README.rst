@@ -50,6 +50,10 @@ leave out filler cells.
      - `the release 1.1 ECO on the 1.0 database <r14_eco.rst>`_
    * - r15
      - `release 1.1 <r15_release.rst>`_
+   * - r16
+     - `the release 1.2 spare-cell stage on the 1.1 layout <r16_spares.rst>`_
+   * - r17
+     - `release 1.2 <r17_release.rst>`_
    * - mutant 7
      - `the window that r12 named does not exist; proof undecided <mutant7_window.rst>`_
    * - checks
@@ -58,9 +62,12 @@ leave out filler cells.
 ``place.png`` shows the placement of r11 (``make picture``), and ``route.png``
 the signal routing of r11 (``make route-picture``). r12's and r13's layouts are the same.
 ``eco.png`` marks the cells that the release 1.1 ECO added and removed on the
-1.0 layout (``make eco-picture``). r14's commit names the frozen RTL with the
+1.0 layout (``make eco-picture``), and ``spares.png`` the 43 spare groups of
+release 1.2 on the 1.1 layout (``make spares-picture``, r16). r14's commit names the frozen RTL with the
 patches in ``eco/``, and its overflow is empty because the ECO routes
-incrementally without a global placement.
+incrementally without a global placement. r16's figures are the spare-cell
+stage's own on the extracted 1.2 layout, and its cells, area and SLVT share
+count the 559 spare-group cells.
 r08 gives no cell figures, since its record kept none. For r09 to r13 the timing figures are the flow's
 own on the final layout (ECO stage, extracted); the sign-off figures are in
 their records and in ``signoff.csv``.

@@ -118,4 +118,18 @@ Sign-off figures of the r15 1.1 run and the first 1.2 run:
      - 32.2 ps
      - 32.2 ps
 
-The second development run, with the fixes, is in r17's first step.
+Second sign-off
+---------------
+
+With the fixes, ``make signoff SIGNOFF_FLAGS=--record`` in the development
+tree signed off all three releases, each with the own checks passing::
+
+   SIGNOFF PASS plover_spw: 30 passed; not applicable: frozen, antenna, levels, record
+   SIGNOFF PASS plover_spw-eco: 31 passed; not applicable: antenna, levels, record
+   SIGNOFF PASS plover_spw-spares: 31 passed; not applicable: antenna, levels, record
+   PASS static: gated 98.3%, SLVT 0.5% (559 idle spares apart), utilization 53.6%, ...
+
+The 1.0 and 1.1 rows of ``runs/signoff.csv`` came out unchanged, and the 1.2
+rows were written for the first time. A second ``make signoff-1.2`` started
+by hand alongside it shared its sign-off folder, which the other run emptied,
+so that run's clock check found no parasitics and failed. It is not counted.

@@ -39,3 +39,23 @@ plover_spw-eco,setup_slack_ns,0.014278
 plover_spw-eco,synth_cells,37730
 plover_spw-eco,timed_endpoints,71467
 plover_spw-eco,wire_length_um,388497
+plover_spw-spares,bench_idle_end_ns,7455.92
+plover_spw-spares,bench_idle_start_ns,3011.92
+plover_spw-spares,bench_page_cycles,1271
+plover_spw-spares,bench_peak_end_ns,16689.4
+plover_spw-spares,bench_peak_start_ns,10321.2
+plover_spw-spares,bench_quarter_end_ns,20899
+plover_spw-spares,bench_quarter_start_ns,1816.38
+plover_spw-spares,cell_area_um2,7179.7
+plover_spw-spares,core_area_um2,34145.2
+plover_spw-spares,die_area_um2,35792.6
+plover_spw-spares,excepted_endpoints,1770
+plover_spw-spares,exceptions,30
+plover_spw-spares,hold_slack_ns,0.014422
+plover_spw-spares,max_delays_ns,9.111
+plover_spw-spares,period_ns,1.111
+plover_spw-spares,power_mw,66.2822
+plover_spw-spares,setup_slack_ns,0.014317
+plover_spw-spares,synth_cells,37730
+plover_spw-spares,timed_endpoints,71467
+plover_spw-spares,wire_length_um,388868
