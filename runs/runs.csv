@@ -14,3 +14,4 @@ r13,627abd1,final,12.0,0.0,16.9,0.0996,0,45646,7091.3,0.5
 r14,627abd1+eco,final,12.1,0.0,16.3,,0,45769,7105.1,0.5
 r15,627abd1+eco,final,12.1,0.0,16.3,,0,45769,7105.1,0.5
 r16,627abd1+eco,spares,12.1,0.0,16.3,,0,46328,7179.7,0.5
+r17,627abd1+eco,spares,12.1,0.0,16.3,,0,46328,7179.7,0.5
