@@ -179,7 +179,8 @@ eco: $(FINAL_DIR)/final.odb
 # GDS
 # KLayout merges the kit's cell layouts into the final DEF with the flow's own merge script. The
 # memories have no layout in the kit. The merge writes DEF pins on the pin datatype (251) alone,
-# so they are copied to the drawing datatype, where the wires they end are drawn.
+# so they are copied to the drawing datatype, where the wires they end are drawn. The copy is
+# written without time stamps, so that two builds of one layout are equal byte for byte.
 GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_TECH := $(FINAL_DIR)/klayout.lyt
 
@@ -193,7 +194,9 @@ for index in layout.layer_indexes():
     info = layout.get_info(index)
     if info.datatype == 251:
         top.shapes(layout.layer(info.layer, 0)).insert(top.shapes(index))
-layout.write(sys.argv[1])
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(sys.argv[1], options)
 endef
 export gds_pins
 
