@@ -8,8 +8,11 @@ are reached over the chip's register ring. This note gives everything that is
 seen at the ports and registers. All multi-byte fields are little-endian.
 
 Release 1.1 differs from release 1.0 in one register, AXI_ATTR, which sets the
-AXI cache and protection attributes. Where the two releases differ, the text
-below says so, and the rest holds for both.
+AXI cache and protection attributes. Release 1.2 changes the layout only and
+behaves as 1.1 at every port and register. Release 1.3 ignores a write
+response that arrives with no burst outstanding, reports it in ERROR bit 5 and
+reads a new ID. Where releases differ, the text below says so, and the rest
+holds for all of them.
 
 Ports
 -----
@@ -345,7 +348,8 @@ The slot holds a 16-byte header at offset 0 and the sequences from offset 16.
 
 The header is written last, as one beat at the slot base, after every data
 burst of the page has had its response. A host that sees flags bit 0 set in a
-slot's header may read the page.
+slot's header may read the page. This order relies on the fabric sending no
+stray write response (see Write responses).
 
 After a core or cold reset the sequence numbers start again at 0 and the slot
 index at 0. The host must clear the header (at least bytes 12 and 13) of every
@@ -412,6 +416,56 @@ reset. A BRESP other than OKAY on a data burst sets the page's header flag
 bit 1 and ERROR.AXI. An error on the header burst sets ERROR.AXI only. The
 header is still written last.
 
+Write responses
+~~~~~~~~~~~~~~~
+
+The master counts its outstanding bursts. Every burst uses one ID and the
+fabric returns responses in order, so each response is taken as the response
+of the oldest burst outstanding. The count rises when a burst's address is
+loaded and falls when a response is counted, one cycle after its handshake.
+It holds the master at four bursts, and a page's header address is loaded only
+when the count is zero.
+
+A response that arrives with no burst outstanding is a stray, a protocol fault
+of the fabric. From release 1.3 on, the next value of the count is::
+
+   count + load - (response and count not zero)
+
+where load is 1 in a cycle that loads an address and response is 1 in the
+cycle after a handshake. A stray is therefore not counted, while a burst whose
+address loads in the same cycle still is. The stray sets ERROR.AXI_STRAY. If
+its BRESP is not OKAY, it also sets ERROR.AXI and flag bit 1 of the open page
+if one is open, as in earlier releases. A stray during the drain of a core
+reset is not counted either, so the drain still ends, but the registers record
+nothing while the core reset is asserted. A response taken while the cold
+reset is asserted is dropped and sets nothing, since the count is cleared
+then.
+
+In releases 1.0 to 1.2 a stray wraps the count from 0 to 7. The master then
+starts no further burst, STATUS.BUSY stays set, and no error bit is set unless
+BRESP was not OKAY. A core reset does not recover the master, because its
+drain waits for the count to reach zero and STATUS.DRAIN stays high. Only a
+cold reset clears it.
+
+The master cannot tell a stray that arrives while bursts are outstanding from
+a real response, in any release. It takes the stray as the oldest burst's
+response, and from then on each response is matched to the burst after its
+own. Until this ends:
+
+* a header can go out before the last data burst of its page is answered;
+* the header's response can be counted for the first burst of the next page;
+* PRODUCER can advance, and STATUS.FLUSH_DONE be set, one response early;
+* an error response can set flag bit 1 of the wrong page.
+
+Header ordering, PRODUCER, FLUSH_DONE and the page flags are therefore not
+guaranteed after such a stray. The mismatch ends when the surplus response
+meets a count of zero, at the latest once the writer has nothing left to
+write, and only then does ERROR.AXI_STRAY rise. A stray handshake in the
+same cycle as an address load is seen a cycle later against a count of one
+and is taken as that burst's response, with the same effects. A stray could
+only be told apart while bursts are outstanding if the header used an ID of
+its own and BID were checked, which is beyond a metal-only change.
+
 Register ring
 -------------
 
@@ -476,8 +530,9 @@ STATUS.BUSY is set, and such a write sets ERROR.LOCKED.
    * - 0x00
      - ID
      - RO
-     - 0x53505701
-     -
+     - 0x53505703 (0x53505701 in releases 1.0 to 1.2)
+     - [7:0] revision, 0x03 from release 1.3 on and 0x01 before. Software
+       reads it to learn whether ERROR.AXI_STRAY exists.
    * - 0x01
      - CTRL
      - RW
@@ -495,7 +550,8 @@ STATUS.BUSY is set, and such a write sets ERROR.LOCKED.
      - W1C
      - 0
      - [0] BATCH, [1] COLUMN, [2] AXI, [3] MBIST_REFUSED, [4] LOCKED
-       (a locked register was written)
+       (a locked register was written), [5] AXI_STRAY (new in release 1.3,
+       reads 0 in earlier releases)
    * - 0x04
      - SCHEMA
      - RW
@@ -627,3 +683,11 @@ Errors
      - LOCKED
      - a schema, base, slot or AXI_ATTR register was written while ENABLE or
        BUSY was set
+   * - 5
+     - AXI_STRAY
+     - a write response arrived with no burst outstanding (new in release
+       1.3, see Write responses)
+
+Every bit stays set until it is written 1 or a core or cold reset clears it.
+A bit that is set in the same cycle as a write of 1 clears it stays set, so
+no event is lost between a read of ERROR and the write that clears it.
