@@ -9,6 +9,7 @@ include tools/tools.mk
 include tools/proofs.mk
 include tools/eco.mk
 include tools/spares.mk
+include tools/metal.mk
 
 # KIT
 FLOW_HOME ?= /opt/orfs/flow
@@ -300,10 +301,10 @@ SIGNOFF_FLAGS ?=
 # Releases 1.0, 1.1 and 1.2 are signed off one after the other. The 1.1 ECO starts from 1.0's
 # sign-off parasitics and 1.2 from the 1.1 layout. Each is signed off even when an earlier one fails,
 # and the target fails if any does.
-.PHONY: signoff-1.0 signoff-1.1
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.3
 signoff:
 	$(MAKE) signoff-1.0; first=$$?; $(MAKE) signoff-1.1; second=$$?; $(MAKE) signoff-1.2; third=$$?; \
-	  test $$first -eq 0 -a $$second -eq 0 -a $$third -eq 0
+	  $(MAKE) signoff-1.3; fourth=$$?; test $$first -eq 0 -a $$second -eq 0 -a $$third -eq 0 -a $$fourth -eq 0
 
 # The inputs are stamped before the run and the stamp is kept only if both pass, so that an input
 # edited during the run leaves the stamp stale (see HANDOFF).
@@ -391,7 +392,7 @@ test-model-eco: eco-sources
 bench-eco: eco-sources
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/bench-eco
 
-ci: test-model bench test-model-eco bench-eco ci-flow
+ci: test-model bench test-model-eco bench-eco test-model-metal bench-metal ci-flow
 
 # SIGN-OFF STAMPS
 SIGNOFF_DONE := $(BUILD)/signoff/$(TOP).done
@@ -604,12 +605,155 @@ signoff-1.2: $(SPARES_FINAL_DIR)/final.gds spares-views
 	$(MAKE) -k checks $(SPARES_CHECKS); checks=$$?; test "$$(cat $(SPARES_SIGNOFF_VERDICT))" = 0 -a $$checks -eq 0
 	@mv $(SPARES_SIGNOFF_DONE).new $(SPARES_SIGNOFF_DONE)
 
+# RELEASE 1.3 METAL-ONLY FIX
+# Release 1.3 fixes the stray write response in metal alone, with the spares of 1.2. Its RTL, model
+# and bench changes are patches in eco/metal/, applied after 1.1's to a copy of the frozen sources.
+METAL_DIR := $(BUILD)/metal
+METAL_SRC := $(METAL_DIR)/src
+METAL_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco/metal/*.patch))
+
+$(METAL_SRC)/inputs.sha: FORCE
+	$(call stamp,$(METAL_PATCHES) $(ECO_BASE_FILES) scripts/eco_sources.py,)
+
+$(METAL_SRC)/design.json: $(METAL_SRC)/inputs.sha
+	python3 scripts/eco_sources.py --out $(METAL_SRC) $(METAL_PATCHES)
+
+.PHONY: metal-sources metal-synth test-model-metal bench-metal
+metal-sources: $(METAL_SRC)/design.json
+
+# Synthesis of the patched RTL, the reference of equivalence for the metal change
+METAL_SYNTH_DIR := $(METAL_DIR)/synth
+METAL_NETLIST := $(METAL_SYNTH_DIR)/$(TOP).v
+
+$(METAL_SYNTH_DIR)/inputs.sha: FORCE | $(METAL_SRC)/design.json
+	$(call stamp,$(METAL_SRC)/rtl/files.f $(METAL_SRC)/rtl/*.v $(FLOW_SDC) tools/synth.tcl tools/tools.mk,$(LIBS) $(LEFS) $(PARAMETERS) $(THREADS))
+
+$(METAL_NETLIST): $(METAL_SYNTH_DIR)/inputs.sha
+	@echo "synthesis: $(METAL_SRC)/rtl/files.f"
+	@SYNTH_TOP=$(TOP) SYNTH_OUT=$(METAL_SYNTH_DIR) SYNTH_THREADS=$(THREADS) SYNTH_LIBS='$(LIBS)' SYNTH_LEFS='$(LEFS)' \
+	  SYNTH_RTL_LIST=$(METAL_SRC)/rtl/files.f SYNTH_SDC='$(FLOW_SDC)' COMPARE_BYTES=$(COMPARE_BYTES) \
+	  $(SYNTHESIS) > $(METAL_SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(METAL_SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h '^cells\|^area\|^worst' $(METAL_SYNTH_DIR)/results.rpt
+
+metal-synth: $(METAL_NETLIST)
+
+# The change: spares and nets found by query on the 1.2 netlist and DEF, with every pin to move
+METAL_PLAN_DIR := $(METAL_DIR)/plan
+METAL_PLAN := $(METAL_PLAN_DIR)/plan.tcl
+METAL_CELL_LEFS := $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach memory,$(MEMORIES),$(LEF_DIR)/$(memory).lef)
+
+$(METAL_PLAN_DIR)/inputs.sha: FORCE | $(SPARES_FINAL_DIR)/final.odb
+	$(call stamp,$(SPARES_FINAL_DIR)/final.v $(SPARES_FINAL_DIR)/final.def scripts/metal_plan.py scripts/netlist.py,$(CELL_LIBS) $(METAL_CELL_LEFS))
+
+$(METAL_PLAN): $(METAL_PLAN_DIR)/inputs.sha
+	python3 scripts/metal_plan.py --netlist $(SPARES_FINAL_DIR)/final.v --def $(SPARES_FINAL_DIR)/final.def \
+	  --lef $(METAL_CELL_LEFS) --liberty $(CELL_LIBS) --tcl $@ --report $(METAL_PLAN_DIR)/plan.json
+
+.PHONY: metal-plan metal-layout metal-gds metal-table metal-picture signoff-1.3
+metal-plan: $(METAL_PLAN)
+
+# The stage routes the changed nets with every other net held, the splice writes the 1.2 DEF back
+# with those nets replaced, and the 1.2 sessions that read a spliced layout back make the database,
+# the netlist, the checks and the extracted timing.
+METAL_FINAL_DIR := $(METAL_DIR)/final
+
+$(METAL_FINAL_DIR)/inputs.sha: FORCE | $(METAL_PLAN) $(TECH_LEF) $(FAST_LIBS)
+	$(call stamp,$(SPARES_FINAL_DIR)/final.def $(SPARES_FINAL_DIR)/final.spef scripts/spef_without.py $(METAL_PLAN) $(LAYOUT_LEFS) $(FAST_LIBS) $(FLOW_SDC) flow/metal.tcl flow/metal_hold.tcl flow/metal_edits.tcl flow/metal_route.tcl flow/spares_db.tcl flow/spares_timing.tcl flow/setup.tcl flow/spare_constraints.tcl scripts/metal_splice.py tools/pnr_stage.tcl tools/tools.mk tools/metal.mk tools/spares.mk,$(LIBS) $(THREADS))
+
+$(METAL_FINAL_DIR)/final.odb: $(METAL_FINAL_DIR)/inputs.sha
+	@mkdir -p $(METAL_FINAL_DIR)
+	python3 scripts/spef_without.py --spef $(SPARES_FINAL_DIR)/final.spef --plan $(METAL_PLAN_DIR)/plan.json \
+	  -o $(METAL_FINAL_DIR)/held.spef
+	$(call layout_stage,metal,$(METAL_FINAL_DIR),FLOW_INPUT_DEF=$(SPARES_FINAL_DIR)/final.def FLOW_PLAN=$(METAL_PLAN) \
+	  FLOW_FAST_LIBS='$(FAST_LIBS)' FLOW_HELD_SPEF=$(METAL_FINAL_DIR)/held.spef)
+	@cd $(METAL_FINAL_DIR) && paste metal.global_route.wns.rpt metal.global_route.whs.rpt
+	@test ! -s $(METAL_FINAL_DIR)/metal.global_route.electrical.rpt || { cat $(METAL_FINAL_DIR)/metal.global_route.electrical.rpt; \
+	  echo "metal: slew or load limits broken at global route"; exit 1; }
+	$(call layout_stage,metal_route,$(METAL_FINAL_DIR),FLOW_INPUT_DEF=$(SPARES_FINAL_DIR)/final.def FLOW_PLAN=$(METAL_PLAN))
+	@grep -h '^metal:' $(METAL_FINAL_DIR)/metal_route.log
+	python3 scripts/metal_splice.py --base $(SPARES_FINAL_DIR)/final.def --scratch $(METAL_FINAL_DIR)/scratch.def \
+	  --plan $(METAL_PLAN_DIR)/plan.json -o $(METAL_FINAL_DIR)/final.def --report $(METAL_FINAL_DIR)/splice.json
+	$(call layout_stage,spares_db,$(METAL_FINAL_DIR),FLOW_INPUT_DEF=$(METAL_FINAL_DIR)/final.def)
+
+$(METAL_FINAL_DIR)/final.spef: $(METAL_FINAL_DIR)/final.odb
+	$(call layout_stage,spares_timing,$(METAL_FINAL_DIR),FLOW_INPUT_DB=$(METAL_FINAL_DIR)/final.odb FLOW_FAST_LIBS='$(FAST_LIBS)')
+	@cd $(METAL_FINAL_DIR) && paste spares.wns.rpt spares.tns.rpt spares.hold.rpt
+
+metal-layout: $(METAL_FINAL_DIR)/final.spef
+
+$(METAL_FINAL_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(METAL_FINAL_DIR)/final.odb
+	sed -e 's@<lef-files>.*</lef-files>@$(foreach lef,$(LAYOUT_LEFS),<lef-files>$(abspath $(lef))</lef-files>)@' $< > $@
+
+$(METAL_FINAL_DIR)/final.gds: $(METAL_FINAL_DIR)/final.spef $(METAL_FINAL_DIR)/klayout.lyt $(GDS_CELLS)
+	GDS_ALLOW_EMPTY='fake.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(TOP) -rd in_def=$(METAL_FINAL_DIR)/final.def \
+	  -rd in_files='$(GDS_CELLS)' -rd out_file=$(METAL_FINAL_DIR)/merged.gds -rd tech_file=$(METAL_FINAL_DIR)/klayout.lyt \
+	  -rd layer_map= -rd seal_file= -r $(FLOW_HOME)/util/def2stream.py > $(METAL_FINAL_DIR)/gds.log 2>&1 \
+	  || { tail -n 20 $(METAL_FINAL_DIR)/gds.log; exit 1; }
+	python3 -c "$$gds_pins" $(METAL_FINAL_DIR)/merged.gds
+	mv $(METAL_FINAL_DIR)/merged.gds $@
+
+metal-gds: $(METAL_FINAL_DIR)/final.gds
+
+# Views of the 1.3 layout. The change adds no port, so the LEF abstract and pin table are compared
+# with 1.0's committed ones. The timing models' largest transition moves by 0.001 ps, which
+# renumbers their table templates, so they are committed apart in views/metal.
+METAL_VIEWS_DIR := $(METAL_DIR)/views
+metal-views_COMMITTED = $(metal-views_TIMING)
+$(eval $(call view_rules,metal-views,$(METAL_FINAL_DIR),$(METAL_VIEWS_DIR),views/metal))
+
+# Table of the spares used, the pins moved and the nets rerouted, for the integration notes
+doc/metal_changes.csv: $(METAL_FINAL_DIR)/final.odb scripts/metal_table.py
+	python3 scripts/metal_table.py --plan $(METAL_PLAN_DIR)/plan.json --def $(METAL_FINAL_DIR)/final.def -o $@
+
+metal-table: doc/metal_changes.csv
+
+metal-picture: $(METAL_FINAL_DIR)/final.odb
+	rm -f runs/metal.png
+	PICTURE_DEF=$(METAL_FINAL_DIR)/final.def PICTURE_PLAN=$(METAL_PLAN_DIR)/plan.json PICTURE_PNG=runs/metal.png \
+	  QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/metal_picture.py > $(METAL_FINAL_DIR)/picture.log 2>&1
+	test -s runs/metal.png
+
+# Model, case files and bench of the patched copy
+METAL_SIGNOFF_CONFIG := signoff/$(TOP)_metal.toml
+
+test-model-metal: metal-sources
+	cd $(METAL_SRC) && python3 -m unittest && python3 model/gen_cases.py --check
+
+bench-metal: metal-sources
+	signoff run $(METAL_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/bench-metal
+
+# SIGN-OFF OF RELEASE 1.3
+# The own checks read the 1.3 netlist and parasitics with 1.3's bench.
+METAL_SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)-metal
+METAL_SIGNOFF_VERDICT := $(BUILD)/signoff/$(TOP)-metal.verdict
+METAL_SIGNOFF_DONE := $(BUILD)/signoff/$(TOP)-metal.done
+METAL_CHECKS := CHECK_DIR=$(METAL_FINAL_DIR) CHECK_SPEF_SS=$(METAL_SIGNOFF_DIR)/parasitics/SS.spef \
+  CHECK_SPEF_FF=$(METAL_SIGNOFF_DIR)/parasitics/FF.spef CHECK_WORK=$(METAL_DIR)/checks CHECK_DESIGN=$(METAL_SRC)/design.json
+metal_signoff_inputs = python3 scripts/signoff_inputs.py --config $(METAL_SIGNOFF_CONFIG) \
+  --also $(filter-out $(FINAL_DIR)/final.v,$(SIGNOFF_CHECK_FILES)) $(METAL_FINAL_DIR)/final.v $(METAL_SRC)/design.json \
+  --setting '$(SIGNOFF_VERSION) $(filter-out --record,$(SIGNOFF_FLAGS))'
+
+signoff-1.3: $(METAL_FINAL_DIR)/final.gds metal-views $(METAL_NETLIST)
+	@rm -f $(METAL_SIGNOFF_DONE) && mkdir -p $(BUILD)/signoff && $(metal_signoff_inputs) > $(METAL_SIGNOFF_DONE).new
+	signoff run $(METAL_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(METAL_SIGNOFF_DIR); echo $$? > $(METAL_SIGNOFF_VERDICT)
+	$(MAKE) -k checks metal-m1 $(METAL_CHECKS); checks=$$?; test "$$(cat $(METAL_SIGNOFF_VERDICT))" = 0 -a $$checks -eq 0
+	@mv $(METAL_SIGNOFF_DONE).new $(METAL_SIGNOFF_DONE)
+
+# The frozen check counts a new VIA12 on an M1 pin as an M1 change, so drawn M1 (19/0) is held to
+# 1.2's by a geometric XOR of the two GDS files.
+.PHONY: metal-m1
+metal-m1: $(SPARES_FINAL_DIR)/final.gds $(METAL_FINAL_DIR)/final.gds
+	@mkdir -p $(METAL_DIR)/checks
+	python3 scripts/gds_xor.py --layer 19/0 --threads 4 $^ > $(METAL_DIR)/checks/m1_xor.log 2>&1 \
+	  || { cat $(METAL_DIR)/checks/m1_xor.log; exit 1; }
+	@tail -n 1 $(METAL_DIR)/checks/m1_xor.log
+
 # HANDOFF
-# Views for the chip's integration, from a signed-off database: release 1.2's by default, and
-# 1.0's or 1.1's with RELEASE=1.0 or 1.1. The sign-off target stamps the content of its inputs
+# Views for the chip's integration, from a signed-off database: release 1.3's by default, and
+# 1.0's, 1.1's or 1.2's with RELEASE=1.0, 1.1 or 1.2. The sign-off target stamps the content of its inputs
 # when it passes, and the hand-off runs it again only when that stamp is missing or differs from
 # the inputs as they are now.
-RELEASE ?= 1.2
+RELEASE ?= 1.3
 ifeq ($(RELEASE),1.0)
 HANDOFF_LAYOUT := $(FINAL_DIR)
 HANDOFF_CONFIG := $(SIGNOFF_CONFIG)
@@ -642,9 +786,20 @@ HANDOFF_SIGNOFF_TARGET := signoff-1.2
 HANDOFF_VIEWS_TARGET := spares-views
 HANDOFF_VIEW_FILES = $(spares-views_FILES)
 HANDOFF_CHECKS := $(SPARES_DIR)/checks
+HANDOFF_DIR := $(BUILD)/handoff-1.2
+else ifeq ($(RELEASE),1.3)
+HANDOFF_LAYOUT := $(METAL_FINAL_DIR)
+HANDOFF_CONFIG := $(METAL_SIGNOFF_CONFIG)
+HANDOFF_SIGNOFF := $(METAL_SIGNOFF_DIR)
+HANDOFF_DONE := $(METAL_SIGNOFF_DONE)
+HANDOFF_INPUTS = $(metal_signoff_inputs)
+HANDOFF_SIGNOFF_TARGET := signoff-1.3
+HANDOFF_VIEWS_TARGET := metal-views
+HANDOFF_VIEW_FILES = $(metal-views_FILES)
+HANDOFF_CHECKS := $(METAL_DIR)/checks
 HANDOFF_DIR := $(BUILD)/handoff
 else
-$(error RELEASE must be 1.0, 1.1 or 1.2)
+$(error RELEASE must be 1.0, 1.1, 1.2 or 1.3)
 endif
 HANDOFF_WORK := $(HANDOFF_DIR)_work
 HANDOFF_MODES := func shift mbist

@@ -303,3 +303,86 @@ S rows of the second reading above.
      - The plan gives the figure from the groups' cell area: 43 groups of
        1.74 um2 are 74.6 um2, 0.22% of the core.
      - static check on the 1.2 layout (runs r16 and r17)
+
+Release 1.3 change review
+-------------------------
+
+Release 1.3 fixes a stray write response in metal alone, with the spares of
+1.2 (plan, section Release 1.3 metal-only fix). The change was reviewed from
+the requirements, the plan, the released interface note, the group table, the
+AXI write master and register RTL, the 1.2 sign-off configuration and the
+sign-off command's page on the frozen check, with cases worked through by
+hand. The 1.2 DEF and netlist were not read in that review, so the reused nets
+and the flip-flop places were confirmed afterwards by the change's own plan
+script. M1 to M4 below are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - M1
+     - The writer is idle and a stray B with BRESP OKAY arrives. The ERROR
+       bits run on u_regs' unit clock, whose gate enable holds err_axi but not
+       b_fire, so at the edge that should set bit 5 the gate is closed, and
+       b_fire has fallen by the next open edge. Bit 5 is never set, in
+       mid-page too.
+     - high
+     - The new flip-flop is clocked from the ungated core-clock leaf of the
+       ring request synchronizer, not from the ERROR bits' leaf. Adding the
+       term to the gate enable was set aside, since it puts a new path on a
+       clock-gate enable near the root.
+     - bench run idle (stray at MARK 9: bit 5 set, the next page written, the
+       count at 0), with the gate-probe bench showing the register gate
+       closed on the stray's edges; the same run on the 1.2 function hangs
+       (run r18); gatesim of the 1.3 netlist; own static check (gated share)
+   * - M2
+     - A stray B arrives with two bursts outstanding. It is taken as the
+       first burst's response, the header goes out before the second burst
+       is answered, that burst's response is counted as the header's, and the
+       surplus moves from page to page until the writer drains. The plan said
+       the last true response is then the stray one, which holds only at the
+       next idle point.
+     - medium
+     - The plan and the interface note state that ordering, PRODUCER and the
+       page flag are not guaranteed until nothing is outstanding, and that
+       bit 5 rises only then. A distinct header ID would be needed to do
+       better, which is beyond a metal change.
+     - bench run ring_reset (a stray in mid-page with back-to-back pages
+       after it, and strays just before and just after a header): bit 5 at 0
+       while out of step and set once the writer drains, PRODUCER within one
+       response, pages in order
+   * - M3
+     - The stray pulse is formed near u_axi_wr and the new flip-flop stands
+       near u_regs, about 150 um apart. An x1 spare driving about 24 fF at SS
+       exceeds the library's 320 ps transition limit. The plan called these
+       short paths and read only setup and hold.
+     - medium
+     - The pulse is repeated through three BUFx2 spares, at most 50 um
+       apart. Slew and load of every changed net are read with setup and hold
+       at global route, and the layout stops on a broken limit there. Spares
+       alone may fix slew and load.
+     - global-route reports of the stage; slew, load and timing checks of the
+       1.3 sign-off
+   * - M4
+     - A stray B arrives in the cycle of a page's first address load with the
+       count at zero. "The count stays at zero" drops the new burst, so on a
+       one-burst page the header goes out before the data burst is answered.
+       A stray handshake at the same edge as a load is also seen one cycle
+       later against a count of one.
+     - low
+     - The count rule is count + aw_load - (b_fire and count not zero). The
+       interface note names the one-cycle window, in which a stray is taken
+       as that burst's response.
+     - bench run ring_reset (a stray on a page's first address load: taken
+       as that burst's response, bit 5 only at the drain)
+
+The review found these to hold, and the change's plan script confirmed the
+nets: enough spares of the needed kinds in g39 and its neighbours, the frozen
+keys as the command defines them, the W1C rule from the existing ERROR update,
+a one-bit ID change, MBIST (its forced-open gate passes a stray), the cold
+reset (it blocks b_fire) and the ring reset (it does not reach this logic).

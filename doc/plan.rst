@@ -547,3 +547,139 @@ loads are all taken stays in place with its output open.
   would not be shifted, and the scan check would fail it.
 * The own checks count a spare whose inputs are all on a tie-low net apart
   from the functional cells. Once a spare is in use it counts as logic.
+
+Release 1.3 metal-only fix
+--------------------------
+
+The write master counts its outstanding bursts in ``outstanding_q``, and every
+B handshake (``b_fire_q``) took one off. A B response with nothing outstanding,
+a protocol fault of the fabric, wrapped the count from 0 to 7, its bit 2 held
+off every later data burst, and the writer stopped until a cold reset, with no
+error bit set for an OKAY response (run r18). Release 1.3 fixes this on the
+routed 1.2 layout in metal alone, with the spares of 1.2. The interface note,
+section Write responses, gives the behaviour. The RTL, model and bench changes
+are patches in ``eco/metal/``, applied after 1.1's, so 1.0 to 1.2 rebuild
+unchanged.
+
+The change as logic
+~~~~~~~~~~~~~~~~~~~
+
+* The stray term is ``b_fire_q & count_zero & ~cold``. ``count_zero`` is the
+  netlist's own AND3 of the count's QN outputs (``_14628_``), and ``~cold`` the
+  net that loads ``bready_q`` (``_14649_``). Two spares build it: a NAND2 of the
+  two terms and a NOR2 of that with ``b_fire_q``'s QN.
+* The count's next value is ``count + aw_load - (b_fire and count not zero)``.
+  A stray leaves the count at ``aw_load``, where 1.2 computed ``aw_load - 1``,
+  so bit 0 of the old next value is flipped (XOR2) and bits 1 and 2 are
+  cleared (INV and NOR2 for bit 1, AOI22 and INV for bit 2, whose second term
+  is ``~stray`` as ``b_fire_qn | ~(count_zero & ~cold)``). Each count register's
+  D moves from the old next value to the new one.
+* ERROR.AXI_STRAY is a spare scan flip-flop whose next value is
+  ``~rst & (stray | bit & ~(error_write & wdata[5]))``, so a set wins over a
+  clear. The ERROR write strobe, the core reset and ``rq_wdata[5]`` are nets
+  that the other ERROR bits already load. A NAND2, an INV (the bit from QN),
+  an AOI22 and a NOR2 build it.
+* Read data: ``rq_rdata[b]`` loads ``access & read & term | hold`` through an
+  AO32. Bit 5's term gains ``ERROR address & bit`` through an INV and an OAI22,
+  with the netlist's inverted ERROR decode (``eco_net_35446``). Bit 1's term
+  gains the ID address, for the revision 0x03, through one NAND2 of the
+  netlist's inverted term and inverted ID decode (``_35365_``). The inverter
+  that drove bit 1's old term loses its only load, and its output is left open.
+
+``scripts/metal_plan.py`` finds each of these nets by its function over the
+registers and ports that it depends on, evaluated from the cells' Liberty
+functions, and stops if one is missing. It writes the moves and the generated
+table ``doc/metal_changes.csv`` (``make metal-table``) lists each spare used,
+each pin moved and each net rerouted.
+
+Spares used
+~~~~~~~~~~~
+
+Each cell takes the idle spare of its kind nearest the cells that it joins.
+The count logic sits next to the count registers at (202 to 205, 32) um, and
+groups g17 and g16 (18 and 21 um away) are nearer than g40 (20 um), so they
+give seven cells. The register bit and the read terms take eight cells of
+g39, beside u_regs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - cells
+     - function
+   * - g17
+     - nand2, nor2, aoi22, 2 inv
+     - stray term, bit 2 of the count, bit 1's inverter
+   * - g16
+     - xor2, nor2
+     - bits 0 and 1 of the count
+   * - g15, g05, g04
+     - buf each
+     - repeaters of the stray pulse
+   * - g39
+     - dff, 2 nand2, 2 inv, aoi22, oai22, nor2
+     - ERROR.AXI_STRAY, its clear and reset, read bits 5 and 1
+
+Clock and scan of the new flip-flop (M1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ERROR bits run on u_regs' unit clock, whose gate enable holds
+``err_axi`` but not ``b_fire``. A stray OKAY response with the writer idle
+arrives while that gate is closed, so a bit on that leaf would never be set.
+The new flip-flop takes its CLK from the ungated core-clock leaf of the ring
+request synchronizer (``clknet_leaf_27_clk_core``), found as the clock net of
+``u_regs.u_req_sync.sync_q`` and checked to pass no clock gate. Adding the
+term to the gate enable was set aside, since it puts a new path on a gate
+enable near the root. The gated share falls by one flip-flop. Its SE is the
+synchronizer's, and it joins the scan chain just ahead of the synchronizer,
+on the same leaf, so that chain grows by one.
+
+Repeaters (M3)
+~~~~~~~~~~~~~~
+
+The stray term is formed in g17 at (213, 39) um and the new flip-flop's logic
+stands in g39 at (74, 27) um, about 150 um apart. An x1 spare cannot drive
+that within the library's transition limit at SS, so the pulse is repeated
+through BUFx2 spares no more than 50 um apart: g15 (165, 40), g05 (140, 15)
+and g04 (115, 15), the nearest idle buffers towards u_regs.
+
+Layers and nets
+~~~~~~~~~~~~~~~
+
+No cell is added, removed, moved or resized, fill included. Every unchanged
+net is held as fixed metal while the changed nets route on M2 to M7, so M1,
+the M8 and M9 grid and V7 and V8 do not change. The nets rerouted follow from
+the change before any run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets
+     - count
+   * - new nets, driven by the spares used
+     - 18
+   * - 1.2 nets that gain or lose a pin (the count's three old next values,
+       ``b_fire_q``'s QN, ``count_zero``, ``~cold``, the ERROR strobe, the
+       core reset, ``rq_wdata[5]``, the two decodes, both read terms, the clock
+       leaf, the scan enable and the scan net into the synchronizer)
+     - 16
+   * - tie nets of the groups that give up spares (g04, g05, g15, g16, g17,
+       g39)
+     - 6
+   * - bit 1's old read term, left without a load and removed
+     - 1
+   * - in all
+     - 41
+
+The stage
+~~~~~~~~~
+
+``flow/metal.tcl`` reads the 1.2 DEF, moves the pins of the plan, holds every
+other net as special metal and routes the changed nets globally. It reads
+their slew, load, setup and hold there, with the held nets' parasitics from
+the 1.2 extraction, and the layout stops if a slew or load limit is broken.
+``flow/metal_route.tcl`` makes the same global route and routes the changed
+nets in detail. ``scripts/metal_splice.py`` writes the 1.2 DEF back with only
+those nets replaced, and stops if any cell differs. The 1.2 sessions then read
+the spliced layout, check it and extract it. A slew, load or hold fix may use
+spares only.
