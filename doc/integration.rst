@@ -6,6 +6,44 @@ query-offload card's ASIC, once per query pipeline. These notes cover what the
 chip team must provide around it and what it must do with it. Ports, registers
 and formats are in the interface note (Plover-SPW interface).
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with a fix made in metal alone: a write response
+that arrives with no burst outstanding no longer stops the writer. Ports,
+pins, pin order, outline, every cell and its place, fill included, and the
+LEF abstract are 1.2's. What the chip team sees change:
+
+* ID reads 0x53505703. Its low byte is the revision, 0x03 from 1.3 on and
+  0x01 in 1.0 to 1.2, so software reads it to learn whether the new bit
+  exists.
+* ERROR bit 5, AXI_STRAY, is set by a stray write response and cleared by
+  writing 1, like the other ERROR bits, and a set wins over a clear in the
+  same cycle. It rises only once the writer has drained. A stray with BRESP
+  not OKAY also sets ERROR.AXI, as before (interface note, Write responses).
+* A stray is a protocol fault of the fabric. In 1.0 to 1.2 it stopped the
+  writer until a cold reset, with STATUS.BUSY and, after a core reset,
+  STATUS.DRAIN held high. In 1.3 the writer goes on. A stray while bursts
+  are outstanding is still taken as the oldest burst's response, so header
+  order, PRODUCER and the page flags are not guaranteed until the writer
+  drains. A host that sees bit 5 should treat the pages written since the
+  last idle point as suspect.
+* Scan chain 1 holds the new flip-flop and grows from 610 to 611 stages.
+  Chain 2 stays the longest at 624, so pattern length is unchanged. The scan
+  ports and their order are unchanged.
+* The LEF abstract and pin table are 1.0's (``views/plover_spw.lef``,
+  ``views/plover_spw_pins.csv``). The timing models of 1.3 are
+  ``views/metal/plover_spw_MODE_CORNER.lib``: 1.2's arcs and area, with
+  table templates renumbered by a largest transition 0.001 ps apart.
+* ``make handoff`` now packages 1.3 into ``build/handoff/``. 1.2 moves to
+  ``build/handoff-1.2/`` with ``make handoff RELEASE=1.2``, and 1.1 and 1.0
+  stay where they were.
+* ``doc/metal_changes.csv`` lists the 18 spares used, the 62 pins moved and
+  the 41 nets rerouted. Of the 559 spare cells of 1.2, 541 stay idle for a
+  later change.
+* Timing, power and drop of 1.3 are given in the README's targets table,
+  from run r20.
+
 Release 1.2
 -----------
 
@@ -31,9 +69,10 @@ pins, pin order, outline and LEF abstract are 1.1's.
 * The timing models of 1.2 are ``views/spares/plover_spw_MODE_CORNER.lib``.
   They have 1.1's arcs, and their area is 74.6 um2 larger, the spares' cell
   area.
-* ``make handoff`` packages 1.2 into ``build/handoff/``, ``make handoff
-  RELEASE=1.1`` packages 1.1 into ``build/handoff-1.1/`` and ``make handoff
-  RELEASE=1.0`` packages 1.0 into ``build/handoff-1.0/``.
+* ``make handoff RELEASE=1.2`` packages 1.2 into ``build/handoff-1.2/``
+  (``build/handoff/`` before release 1.3), ``make handoff RELEASE=1.1``
+  packages 1.1 into ``build/handoff-1.1/`` and ``make handoff RELEASE=1.0``
+  packages 1.0 into ``build/handoff-1.0/``.
 * The 1.0 layout, netlists and parasitics are the same from every commit
   since the 1.0 release. The 1.0 timing models are not. Those of the 1.0
   release commit 4aea4b0 have clock-to-output and clock-tree arcs without the
@@ -117,7 +156,8 @@ outside the block, so the tester must change it at least that long before the
 next clock edge. Its tree to every scan-enable and clock-gate test-enable pin
 has +3.65 ns of setup at SS and +14.2 ps of hold at FF (run r12). Chains 0 to
 13 have 610 stages in 1.0 (608 for chain 14 and 136 for chain 15), and in
-1.1 chain 2 has 624, so a 1.1 pattern needs 624 shift cycles.
+1.1 chain 2 has 624, so a 1.1 pattern needs 624 shift cycles. In 1.3 chain 1
+has 611 stages, and the longest is still 624.
 
 MBIST
 -----
