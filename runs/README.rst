@@ -54,6 +54,12 @@ leave out filler cells.
      - `the release 1.2 spare-cell stage on the 1.1 layout <r16_spares.rst>`_
    * - r17
      - `release 1.2 <r17_release.rst>`_
+   * - r18
+     - `a stray write response stops the 1.2 writer <r18_stray_reason.rst>`_
+   * - r19
+     - `the release 1.3 metal-only stage on the 1.2 layout <r19_metal.rst>`_
+   * - r20
+     - `release 1.3 <r20_release.rst>`_
    * - mutant 7
      - `the window that r12 named does not exist; proof undecided <mutant7_window.rst>`_
    * - checks
@@ -63,7 +69,9 @@ leave out filler cells.
 the signal routing of r11 (``make route-picture``). r12's and r13's layouts are the same.
 ``eco.png`` marks the cells that the release 1.1 ECO added and removed on the
 1.0 layout (``make eco-picture``), and ``spares.png`` the 43 spare groups of
-release 1.2 on the 1.1 layout (``make spares-picture``, r16). r14's commit names the frozen RTL with the
+release 1.2 on the 1.1 layout (``make spares-picture``, r16). ``metal.png``
+marks the 18 spares that release 1.3 uses and the wires of its 41 changed
+nets (``make metal-picture``, r19). r14's commit names the frozen RTL with the
 patches in ``eco/``, and its overflow is empty because the ECO routes
 incrementally without a global placement. r16's figures are the spare-cell
 stage's own on the extracted 1.2 layout, and its cells, area and SLVT share

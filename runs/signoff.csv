@@ -39,6 +39,26 @@ plover_spw-eco,setup_slack_ns,0.014278
 plover_spw-eco,synth_cells,37730
 plover_spw-eco,timed_endpoints,71467
 plover_spw-eco,wire_length_um,388497
+plover_spw-metal,bench_idle_end_ns,7455.92
+plover_spw-metal,bench_idle_start_ns,3011.92
+plover_spw-metal,bench_page_cycles,1271
+plover_spw-metal,bench_peak_end_ns,16689.4
+plover_spw-metal,bench_peak_start_ns,10321.2
+plover_spw-metal,bench_quarter_end_ns,20899
+plover_spw-metal,bench_quarter_start_ns,1816.38
+plover_spw-metal,cell_area_um2,7179.7
+plover_spw-metal,core_area_um2,34145.2
+plover_spw-metal,die_area_um2,35792.6
+plover_spw-metal,excepted_endpoints,1776
+plover_spw-metal,exceptions,30
+plover_spw-metal,hold_slack_ns,0.013935
+plover_spw-metal,max_delays_ns,9.111
+plover_spw-metal,period_ns,1.111
+plover_spw-metal,power_mw,66.2842
+plover_spw-metal,setup_slack_ns,0.01433
+plover_spw-metal,synth_cells,37706
+plover_spw-metal,timed_endpoints,71474
+plover_spw-metal,wire_length_um,389337
 plover_spw-spares,bench_idle_end_ns,7455.92
 plover_spw-spares,bench_idle_start_ns,3011.92
 plover_spw-spares,bench_page_cycles,1271
