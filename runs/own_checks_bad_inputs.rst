@@ -165,3 +165,37 @@ In the 1.1 faults run the clean bench read the patched copy that was already
 in ``build/eco/src``. That copy was made before the monitor changed, so it
 ran the old monitor. The planted copy makes its own sources again, so the
 fault ran against the new one.
+
+Release 1.3 stage guards
+------------------------
+
+The scripts and make guards of the metal-only stage were each run once on a
+bad input, from the 1.3 development build of r19:
+
+.. list-table::
+   :header-rows: 1
+
+   * - guard
+     - bad input
+     - result
+   * - ``scripts/metal_plan.py``
+     - the 1.1 netlist and DEF, which hold no spare cells
+     - exit 1, ``metal_plan: no idle nand2 spare is left``
+   * - ``scripts/metal_splice.py``
+     - the stage's DEF with ``u_axi_wr.outstanding_q[0]`` moved by 54 nm
+     - exit 1, ``metal_splice: the stage changed 1 cells, first
+       u_axi_wr.outstanding_q\[0\]$_DFF_P_``
+   * - ``scripts/spef_without.py``
+     - a plan that names a net the 1.2 layout does not have
+     - exit 1, ``spef_without: no_such_net_in_layout not in
+       build/spares/final/final.spef``
+   * - global-route limit guard of ``make metal-layout``
+     - an electrical report with one slew violation
+     - exit 1, ``metal: slew or load limits broken at global route``
+   * - ``make metal-m1`` (``scripts/gds_xor.py --layer 19/0``)
+     - the 1.1 and 1.2 GDS, where the spares add M1
+     - exit 1, ``layer 19/0: 7055 polygons of XOR, 19.088388 um2``
+
+The splice also stopped in development on the stage's first DEF, which
+lists the held nets in NETS as well (r19); it now takes only the planned
+nets from there and stops if any other net carries wiring.
