@@ -595,11 +595,13 @@ each pin moved and each net rerouted.
 Spares used
 ~~~~~~~~~~~
 
-Each cell takes the idle spare of its kind nearest the cells that it joins.
-The count logic sits next to the count registers at (202 to 205, 32) um, and
-groups g17 and g16 (18 and 21 um away) are nearer than g40 (20 um), so they
-give seven cells. The register bit and the read terms take eight cells of
-g39, beside u_regs.
+Each cell takes the idle spare of its kind nearest the cells that it joins,
+by Manhattan distance. The count registers stand at (202 to 205, 32) um,
+between g16 at (190, 39), g17 at (215, 39) and g40 at (205, 50). The count
+logic takes five cells of g17 and two of g16, each 17 to 21 um from the
+registers that it feeds, and g40, about 18 um above them, gives none, since
+for each kind a cell of g16 or g17 stood nearer. The register
+bit and the read terms take eight cells of g39, beside u_regs.
 
 .. list-table::
    :header-rows: 1
