@@ -7,3 +7,5 @@ PNR_CHECKS_metal =
 PNR_ALLOW_metal = GRT-0300 GRT-0301 $(PNR_ALLOW_cts)
 PNR_CHECKS_metal_route =
 PNR_ALLOW_metal_route = GRT-0300 GRT-0301
+PNR_CHECKS_metal_nets = clocked timed
+PNR_ALLOW_metal_nets = $(PNR_ALLOW_cts)
