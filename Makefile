@@ -681,6 +681,12 @@ $(METAL_FINAL_DIR)/final.spef: $(METAL_FINAL_DIR)/final.odb
 
 metal-layout: $(METAL_FINAL_DIR)/final.spef
 
+# Slew and load of the changed nets on the extracted layout
+.PHONY: metal-nets
+metal-nets: $(METAL_FINAL_DIR)/final.spef
+	$(call layout_stage,metal_nets,$(METAL_FINAL_DIR),FLOW_INPUT_DB=$(METAL_FINAL_DIR)/final.odb FLOW_SPEF=$(METAL_FINAL_DIR)/final.spef FLOW_PLAN=$(METAL_PLAN))
+	@sort -k4 -n -r $(METAL_FINAL_DIR)/metal.nets.rpt | head -n 6
+
 $(METAL_FINAL_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(METAL_FINAL_DIR)/final.odb
 	sed -e 's@<lef-files>.*</lef-files>@$(foreach lef,$(LAYOUT_LEFS),<lef-files>$(abspath $(lef))</lef-files>)@' $< > $@
 
