@@ -16,3 +16,4 @@ r15,627abd1+eco,final,12.1,0.0,16.3,,0,45769,7105.1,0.5
 r16,627abd1+eco,spares,12.1,0.0,16.3,,0,46328,7179.7,0.5
 r17,627abd1+eco,spares,12.1,0.0,16.3,,0,46328,7179.7,0.5
 r19,627abd1+eco+metal,metal,12.1,0.0,16.3,,0,46328,7179.7,0.5
+r20,627abd1+eco+metal,metal,12.1,0.0,16.3,,0,46328,7179.7,0.5
