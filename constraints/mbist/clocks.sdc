@@ -1,5 +1,7 @@
 # CLOCKS
-create_clock -name clk_core -period 1111 [get_ports clk_core]
+# The core clock's period in ps: 1111 (900 MHz) unless a speed grade gives CORE_PERIOD_PS.
+set core_period [expr {[info exists ::env(CORE_PERIOD_PS)] ? $::env(CORE_PERIOD_PS) : 1111}]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_ring -period 8000 [get_ports clk_ring]
 
 set_clock_uncertainty -setup 30 [all_clocks]

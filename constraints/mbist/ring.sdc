@@ -1,5 +1,8 @@
 source /opt/signoff/sdc.tcl
 
+# The core clock's period in ps: 1111 (900 MHz) unless a speed grade gives CORE_PERIOD_PS.
+set core_period [expr {[info exists ::env(CORE_PERIOD_PS)] ? $::env(CORE_PERIOD_PS) : 1111}]
+
 # REGISTER RING (clk_ring)
 # ring_id is a strap that never moves while clk_ring runs. It is timed as an ordinary ring input
 # at the ring budget, which a static pin meets with room and which needs no exception.
@@ -14,10 +17,10 @@ set_output_delay {*}$outside -min 0 $ring_outputs
 # RING TO CORE CROSSING
 # Request, address and data reach the core through two-stage synchronizers and stay stable
 # meanwhile, so they are bounded to one core period without clock latency.
-set_max_delay -ignore_clock_latency 1111 -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_ring] -to [get_clocks clk_core]
 # No hold check on the synchronized ring to core crossing.
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 # Acknowledge, status and read data cross back the same way, with the same bound.
-set_max_delay -ignore_clock_latency 1111 -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # No hold check on the synchronized core to ring crossing.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]

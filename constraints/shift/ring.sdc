@@ -1,5 +1,8 @@
 source /opt/signoff/sdc.tcl
 
+# The core clock's period in ps: 1111 (900 MHz) unless a speed grade gives CORE_PERIOD_PS.
+set core_period [expr {[info exists ::env(CORE_PERIOD_PS)] ? $::env(CORE_PERIOD_PS) : 1111}]
+
 # REGISTER RING (clk_ring, idle in shift)
 # ring_id is a strap that never moves while clk_ring runs. It is timed as an ordinary ring input
 # at the ring budget, which a static pin meets with room and which needs no exception.
@@ -17,10 +20,10 @@ set_output_delay {*}$outside -min 0 $ring_outputs
 # the registers, since scan_en is a live input here, timed against clk_core into both domains.
 set ring_registers [all_registers -clock clk_ring -clock_pins]
 set core_registers [all_registers -clock clk_core -clock_pins]
-set_max_delay -ignore_clock_latency 1111 -from $ring_registers -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency $core_period -from $ring_registers -to [get_clocks clk_core]
 # No hold check on the synchronized ring to core crossing.
 set_false_path -hold -from $ring_registers -to [get_clocks clk_core]
 # Acknowledge, status and read data cross back the same way, with the same bound.
-set_max_delay -ignore_clock_latency 1111 -from $core_registers -to [get_clocks clk_ring]
+set_max_delay -ignore_clock_latency $core_period -from $core_registers -to [get_clocks clk_ring]
 # No hold check on the synchronized core to ring crossing.
 set_false_path -hold -from $core_registers -to [get_clocks clk_ring]
