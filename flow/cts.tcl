@@ -3,6 +3,7 @@ check_constraints cts
 set block [ord::get_db_block]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN*}
 set_dont_use *_ASAP7_75t_SL
+keep_sequential_vt
 set_routing_layers -signal M2-M7 -clock M2-M7
 
 # CLOCK WIRES
@@ -34,13 +35,16 @@ check_constraints cts
 # estimates and the extracted timing of sign-off.
 estimate_parasitics -placement
 report_worst_slack -max -digits 1 > $::env(FLOW_OUT)/tree.wns.rpt
+# Saved for the timing budget with the tree built, before repair (flow/budget.tcl)
+write_db $::env(FLOW_OUT)/tree.odb
 repair_timing -setup
 if {[sta::worst_slack -max] < 0} {
   unset_dont_use *_ASAP7_75t_SL
+  keep_sequential_vt
   repair_timing -setup
   set_dont_use *_ASAP7_75t_SL
 }
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 15 {*}$::hold_options
 detailed_placement
 check_placement -verbose
 

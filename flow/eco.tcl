@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 check_constraints eco
 set block [ord::get_db_block]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* *_ASAP7_75t_SL}
+keep_sequential_vt
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M2-M7
 set_global_routing_layer_adjustment M2-M7 0.25
@@ -36,7 +37,7 @@ set before [cell_states]
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 15 {*}$::hold_options
 detailed_placement
 check_placement -verbose
 

@@ -6,6 +6,7 @@ check_constraints place
 # than RVT, so it is held back until RVT and LVT have failed to meet the clock.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN*}
 set_dont_use *_ASAP7_75t_SL
+keep_sequential_vt
 
 # ROUTING LAYERS
 # Signals stay on M2 to M7. M1 holds the cell pins and M8 and M9 belong to the grid.
@@ -34,6 +35,8 @@ report_checks -path_delay max -group_path_count 5 -format end > $::env(FLOW_OUT)
 # SCAN CHAINS
 source [file join [file dirname [info script]] scan_stitch.tcl]
 check_constraints place
+# Saved for the timing budget of the design as synthesized, before repair (flow/budget.tcl)
+write_db $::env(FLOW_OUT)/global.odb
 
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
@@ -43,6 +46,7 @@ estimate_parasitics -placement
 repair_timing -setup
 if {[sta::worst_slack -max] < 0} {
   unset_dont_use *_ASAP7_75t_SL
+  keep_sequential_vt
   repair_timing -setup
 }
 detailed_placement

@@ -3,6 +3,7 @@ set clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 check_constraints route
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* *_ASAP7_75t_SL}
+keep_sequential_vt
 set_propagated_clock [all_clocks]
 
 # ROUTING LAYERS
