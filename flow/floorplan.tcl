@@ -148,10 +148,40 @@ create_blockage -soft -region [list $transpose_east $band_bottom [expr {$transpo
 # PINS
 # Column stream west and AXI east, both below the macro band. Ring, scan, clocks and resets south.
 set band_floor [expr {$band_bottom - $halo}]
-set_io_pin_constraint -region left:0-$band_floor -pin_names [get_ports col_*]
-set_io_pin_constraint -region right:0-$band_floor -pin_names [get_ports axi_*]
-set_io_pin_constraint -region bottom:* -pin_names [get_ports {ring_* scan_* clk_* rst_*}]
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
+# A grade that must take 1.0's place on the chip names 1.0's pin table in pin_table (flow/setup.tcl),
+# and each pin is put where the table has it: the same edge, layer, place and width, drawn 84 nm
+# deep as the pin placer draws them. Every port must be in the table and every row a port.
+if {$::pin_table ne ""} {
+  set table [open $::pin_table]
+  set placed {}
+  foreach line [split [read $table] "\n"] {
+    if {$line eq "" || [string match "#*" $line] || [string match "port,*" $line]} continue
+    lassign [split $line ","] port direction edge layer x y width
+    if {[[ord::get_db_block] findBTerm $port] eq "NULL"} {
+      error "floorplan: $::pin_table names $port, which the design does not have"
+    }
+    if {$edge in {N S}} {
+      set size [list $width 0.084]
+    } else {
+      set size [list 0.084 $width]
+    }
+    place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size $size
+    lappend placed $port
+  }
+  close $table
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {[$bterm getName] ni $placed} {
+      error "floorplan: port [$bterm getName] is not in $::pin_table"
+    }
+  }
+  puts "floorplan: [llength $placed] pins placed from $::pin_table"
+} else {
+  set_io_pin_constraint -region left:0-$band_floor -pin_names [get_ports col_*]
+  set_io_pin_constraint -region right:0-$band_floor -pin_names [get_ports axi_*]
+  set_io_pin_constraint -region bottom:* -pin_names [get_ports {ring_* scan_* clk_* rst_*}]
+  place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
+}
 
 # OUTPUT
 write_db $::env(FLOW_OUT)/floorplan.odb

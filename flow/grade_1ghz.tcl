@@ -9,3 +9,6 @@ set ::clock_gate_vts {R L}
 # Hold repair keeps setup slack in hand: in the first layout it padded column inputs with three
 # buffers each and left them 4 ps short of setup at sign-off.
 set ::hold_options {-setup_margin 15}
+# The grade takes 1.0's place on the card, so its pins stand where 1.0's pin table has them. The pin
+# placer, left to itself, places them by the netlist's connections, which the 1.3 sources change.
+set ::pin_table views/plover_spw_pins.csv

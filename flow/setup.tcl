@@ -41,6 +41,8 @@ set ::sequential_vt {}
 set ::clock_gate_vts {}
 # hold_options: further options of hold repair.
 set ::hold_options {}
+# pin_table: a pin table (make views) whose places the floorplan gives the pins; empty to place them.
+set ::pin_table {}
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
   source $::env(FLOW_SETTINGS)
 }
