@@ -120,6 +120,12 @@ MUTANTS = [
      # u_pack.busy is read by u_regs alone (STATUS.BUSY, the lock and the MBIST
      # start); whether it can differ there with every other unit idle crosses units.
      "scopes": [block()]},
+    {"number": 1301, "rtl": "build/metal/src/rtl", "file": "spw_axi_wr.v",
+     "old": "assign err_stray = b_fire_q & count_zero & ~cold;", "new": "assign err_stray = b_fire_q & count_zero;",
+     "what": "release 1.3, by hand: '~cold' dropped from the stray term of u_axi_wr (err_stray)",
+     # A cold reset also asserts the core reset that clears ERROR.AXI_STRAY, so the term is taken to
+     # be redundant at the ports; that holds only for the block from its reset pins.
+     "scopes": [block()]},
 ]
 
 # For showing that the check fails: an observable mutation of the same line as 97.
@@ -134,6 +140,10 @@ DEMO = [
      "scopes": [dict(wrapper([("spw_transpose_read", "u_read"), ("spw_row_asm", "u_row_asm")],
                              hidden=["rw_last", "rw_flush"]),
                      hints=HINTS_26, pair_all_but=SKID_BITS_26, ungate=True)]},
+    {"number": 13010, "rtl": "build/metal/src/rtl", "file": "spw_axi_wr.v",
+     "old": "assign err_stray = b_fire_q & count_zero & ~cold;", "new": "assign err_stray = b_fire_q & ~cold;",
+     "what": "demo: 'count_zero' dropped from the same stray term as 1301 (observable)",
+     "scopes": [block()]},
 ]
 
 
@@ -296,8 +306,9 @@ def run(cmd, cwd, log):
         return subprocess.run(cmd, cwd=cwd, stdout=out, stderr=subprocess.STDOUT).returncode
 
 
-def rtl_sources():
-    return [line.strip()[len("rtl/"):] for line in (RTL / "files.f").read_text().splitlines()
+def rtl_sources(rtl=RTL):
+    """File names of the RTL list in the folder rtl; the list gives them from the repository root."""
+    return [line.strip().rsplit("/", 1)[-1] for line in (rtl / "files.f").read_text().splitlines()
             if line.strip() and not line.strip().startswith("#")]
 
 
@@ -449,14 +460,18 @@ def prove(mutant, scope, base, threads, index, log):
         shutil.rmtree(work)
     (work / "in" / "golden").mkdir(parents=True)
     (work / "in" / "mutant").mkdir(parents=True)
-    sources = rtl_sources()
+    # A mutant of a later release names the folder of its patched sources (make metal-sources).
+    rtl = REPO / mutant.get("rtl", "rtl")
+    if not (rtl / "files.f").exists():
+        raise RuntimeError("no RTL list in %s" % rtl)
+    sources = rtl_sources(rtl)
     for name in sources:
-        shutil.copy(RTL / name, work / "in" / "golden" / name)
-        shutil.copy(RTL / name, work / "in" / "mutant" / name)
+        shutil.copy(rtl / name, work / "in" / "golden" / name)
+        shutil.copy(rtl / name, work / "in" / "mutant" / name)
     target = work / "in" / "mutant" / mutant["file"]
     text = target.read_text()
     if text.count(mutant["old"]) != 1:
-        raise RuntimeError("the text to mutate occurs %d times in rtl/%s" % (text.count(mutant["old"]), mutant["file"]))
+        raise RuntimeError("the text to mutate occurs %d times in %s/%s" % (text.count(mutant["old"]), rtl, mutant["file"]))
     target.write_text(text.replace(mutant["old"], mutant["new"]))
     extra = []
     if scope["kind"] == "wrapper":
