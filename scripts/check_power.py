@@ -11,7 +11,7 @@ from concurrent.futures import ThreadPoolExecutor
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import saif  # noqa: E402
 from netlist import Netlist, NetlistError, lef_pins  # noqa: E402
-from netlist_run import MACRO_MODELS, RunError, lef_files, same_design, simulate, snapshot  # noqa: E402
+from netlist_run import MACRO_MODELS, RunError, core_period_ns, lef_files, same_design, simulate, snapshot  # noqa: E402
 
 HARNESS = "tests/netlist/power_window.sv"
 SCOPE = ("plover_spw_tb", "dut")
@@ -57,8 +57,9 @@ def figures(lines):
 def activity(args, name, test, start_key, end_key, netlist):
     """Simulate one bench run and write the SAIF of its window, expanded to cell pins."""
     sources = bench_files(args.design)
+    period = f"period_ns={core_period_ns(args.design)}"
     lines = simulate(args.simulator, args.work, f"{name}_run", args.netlist, sources, ["plover_spw_tb"],
-                     [f"test={test}"])
+                     [f"test={test}", period])
     if not lines or lines[-1].strip() != "BENCH PASS" or any("BENCH FAIL" in line for line in lines):
         raise RunError(f"{name}: the +test={test} run on the netlist did not end with BENCH PASS")
     found = figures(lines)
@@ -71,7 +72,7 @@ def activity(args, name, test, start_key, end_key, netlist):
     if os.path.exists(raw):
         os.remove(raw)
     lines = simulate(args.simulator, args.work, f"{name}_window", args.netlist, sources + [HARNESS],
-                     ["plover_spw_tb", "power_window"], [f"test={test}", f"stop_ns={end:.3f}"],
+                     ["plover_spw_tb", "power_window"], [f"test={test}", period, f"stop_ns={end:.3f}"],
                      activity=(raw, ".".join(SCOPE), start))
     repeat = figures(lines)
     if repeat.get(start_key) != start:

@@ -5,7 +5,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from netlist_run import RunError, simulate, snapshot  # noqa: E402
+from netlist_run import RunError, core_period_ns, simulate, snapshot  # noqa: E402
 
 BENCH = "tests/netlist/reset_x_tb.sv"
 CONTROL = ("col_ready", "axi_awvalid", "axi_wvalid", "axi_bready", "ring_out_valid", "ring_out_sop")
@@ -60,6 +60,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--check-from", type=int, default=3, help="first judged edge after the release, R+N")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--design", default="design.json", help="design description whose core clock the bench runs at")
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
 
@@ -73,7 +74,8 @@ def main():
         return 1
     print(f"check_reset_x: control outputs {', '.join(CONTROL)}; judged from edge R+{args.check_from} of their clock")
     for inputs in ("zero", "random"):
-        plusargs = [f"seed={args.seed}", f"check_from={args.check_from}"] + (["random"] if inputs == "random" else [])
+        plusargs = [f"seed={args.seed}", f"check_from={args.check_from}", f"period_ns={core_period_ns(args.design)}"] + \
+            (["random"] if inputs == "random" else [])
         try:
             lines = simulate(args.simulator, args.work, f"reset_x_{inputs}", args.netlist, [BENCH], ["reset_x_tb"],
                              plusargs)

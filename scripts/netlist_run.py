@@ -67,6 +67,16 @@ def same_design(netlist, def_path):
         raise RunError(f"{def_path} has {len(extra)} cells that {netlist.path} lacks, such as {extra[0]}")
 
 
+def core_period_ns(design):
+    """The bench's core clock period from a design description: clk_core's period_ns."""
+    import json
+    with open(design) as handle:
+        clocks = [clock for clock in json.load(handle).get("clocks", []) if clock.get("port") == "clk_core"]
+    if len(clocks) != 1 or "period_ns" not in clocks[0]:
+        raise RunError(f"{design} gives no single period_ns for clk_core")
+    return f"{float(clocks[0]['period_ns']):.4f}".rstrip("0")
+
+
 def simulate(simulator, work, name, netlist, sources, tops, plusargs=(), activity=None, timeout=900):
     """Run the simulator on the netlist with the macro models and the given benches; return the log's lines."""
     if not simulator:

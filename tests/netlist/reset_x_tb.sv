@@ -103,12 +103,21 @@ module reset_x_tb;
   longint ring_release;
 
   // CLOCKS
-  // The functional periods, 1.111 ns and 8 ns, with the ring clock offset from the core clock.
+  // The functional periods, 1.111 ns (or +period_ns, a speed grade's) and 8 ns, with the ring clock
+  // offset from the core clock.
+  realtime core_high;
+  realtime core_low;
+  real     period_ns;
   initial begin
+    period_ns = 1.111;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    core_high = period_ns * 0.5;
+    core_high = $ceil(core_high * 1000.0) / 1000.0;
+    core_low = period_ns - core_high;
     clk_core = 0;
     forever begin
-      #0.556 clk_core = 1;
-      #0.555 clk_core = 0;
+      #(core_high) clk_core = 1;
+      #(core_low) clk_core = 0;
     end
   end
 
