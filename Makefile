@@ -71,8 +71,8 @@ export FLOW_THREADS := $(THREADS)
 # rewritten only when that content changes, so a touched but unchanged file redoes nothing.
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
-	@{ echo '$(2)'; echo '$(TOOL_VERSIONS)'; } >> $@.new
+	@sha256sum $(1) $(FLOW_SETTINGS) $(FLOW_SETTINGS_FILES) > $@.new
+	@{ echo '$(2)'; echo '$(TOOL_VERSIONS)'; $(if $(CORE_PERIOD_PS),echo 'CORE_PERIOD_PS=$(CORE_PERIOD_PS)';) } >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -141,13 +141,16 @@ $(PLACE_DIR)/place.odb: $(PLACE_DIR)/inputs.sha
 place: $(PLACE_DIR)/place.odb
 
 # CLOCK TREE
+# The tree is built on the placed design, or on the speed grade's placed design with its spare
+# groups (see RELEASE 1.4).
 CTS_DIR := $(BUILD)/cts
+CTS_INPUT_DB ?= $(PLACE_DIR)/place.odb
 
-$(CTS_DIR)/inputs.sha: FORCE | $(PLACE_DIR)/place.odb $(FAST_LIBS)
-	$(call stamp,$(PLACE_DIR)/place.odb $(FAST_LIBS) $(FLOW_SDC) flow/setup.tcl flow/cts.tcl tools/pnr_stage.tcl tools/tools.mk,$(LIBS) $(THREADS))
+$(CTS_DIR)/inputs.sha: FORCE | $(CTS_INPUT_DB) $(FAST_LIBS)
+	$(call stamp,$(CTS_INPUT_DB) $(FAST_LIBS) $(FLOW_SDC) flow/setup.tcl flow/cts.tcl tools/pnr_stage.tcl tools/tools.mk,$(LIBS) $(THREADS))
 
 $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sha
-	$(call layout_stage,cts,$(CTS_DIR),FLOW_INPUT_DB=$(PLACE_DIR)/place.odb FLOW_FAST_LIBS='$(FAST_LIBS)')
+	$(call layout_stage,cts,$(CTS_DIR),FLOW_INPUT_DB=$(CTS_INPUT_DB) FLOW_FAST_LIBS='$(FAST_LIBS)')
 	@cd $(CTS_DIR) && paste cts.wns.rpt cts.tns.rpt cts.hold.rpt
 
 cts: $(CTS_DIR)/cts.odb
@@ -291,6 +294,9 @@ $(eval $(call view_rules,views,$(FINAL_DIR),$(VIEWS_DIR),views))
 VIEWS := $(views_FILES)
 
 # SIGN-OFF
+# The locked limits of the design as it is built: 900 MHz, or the speed grade's.
+LIMITS ?= signoff/$(TOP).limits.toml
+
 # The sign-off tool runs first, since the project's own checks read its extracted parasitics.
 # Both always run; the target fails if either does.
 # SIGNOFF_FLAGS takes --record for a run whose figures go into runs/signoff.csv.
@@ -298,13 +304,18 @@ SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)
 SIGNOFF_VERDICT := $(BUILD)/signoff/$(TOP).verdict
 SIGNOFF_FLAGS ?=
 
-# Releases 1.0, 1.1 and 1.2 are signed off one after the other. The 1.1 ECO starts from 1.0's
-# sign-off parasitics and 1.2 from the 1.1 layout. Each is signed off even when an earlier one fails,
-# and the target fails if any does.
+# Releases 1.0 to 1.3 are signed off one after the other. The 1.1 ECO starts from 1.0's sign-off
+# parasitics, 1.2 from the 1.1 layout and 1.3 from 1.2's. The 1.4 grade is a layout of its own, so it
+# is built and signed off beside that chain, with its log kept in $(BUILD)/signoff-1.4.log and
+# printed at the end; the sources that both read are made first. Each release is signed off even
+# when another fails, and the target fails if any does.
 .PHONY: signoff-1.0 signoff-1.1 signoff-1.3
 signoff:
-	$(MAKE) signoff-1.0; first=$$?; $(MAKE) signoff-1.1; second=$$?; $(MAKE) signoff-1.2; third=$$?; \
-	  $(MAKE) signoff-1.3; fourth=$$?; test $$first -eq 0 -a $$second -eq 0 -a $$third -eq 0 -a $$fourth -eq 0
+	$(MAKE) metal-sources grade-sources
+	$(MAKE) signoff-1.4 > $(BUILD)/signoff-1.4.log 2>&1 & grade=$$!; \
+	  $(MAKE) signoff-1.0; first=$$?; $(MAKE) signoff-1.1; second=$$?; $(MAKE) signoff-1.2; third=$$?; \
+	  $(MAKE) signoff-1.3; fourth=$$?; wait $$grade; fifth=$$?; echo "signoff: release 1.4, from $(BUILD)/signoff-1.4.log:"; \
+	  cat $(BUILD)/signoff-1.4.log; test $$first -eq 0 -a $$second -eq 0 -a $$third -eq 0 -a $$fourth -eq 0 -a $$fifth -eq 0
 
 # The inputs are stamped before the run and the stamp is kept only if both pass, so that an input
 # edited during the run leaves the stamp stale (see HANDOFF).
@@ -335,7 +346,7 @@ check-scan:
 	python3 scripts/check_scan.py --netlist $(CHECK_NETLIST) --simulator '$(NETLIST_SIMULATOR)' --work $(CHECK_WORK)/scan
 
 check-reset-x:
-	python3 scripts/check_reset_x.py --netlist $(CHECK_NETLIST) --simulator '$(NETLIST_SIMULATOR)' --work $(CHECK_WORK)/reset_x
+	python3 scripts/check_reset_x.py --netlist $(CHECK_NETLIST) --design $(CHECK_DESIGN) --simulator '$(NETLIST_SIMULATOR)' --work $(CHECK_WORK)/reset_x
 
 check-power:
 	python3 scripts/check_power.py --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) --liberty $(LIBS) \
@@ -392,7 +403,7 @@ test-model-eco: eco-sources
 bench-eco: eco-sources
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/bench-eco
 
-ci: test-model bench test-model-eco bench-eco test-model-metal bench-metal ci-flow
+ci: test-model bench test-model-eco bench-eco test-model-metal bench-metal ci-flow bench-1.4 ci-flow-1.4
 
 # SIGN-OFF STAMPS
 SIGNOFF_DONE := $(BUILD)/signoff/$(TOP).done
@@ -754,6 +765,141 @@ metal-m1: $(SPARES_FINAL_DIR)/final.gds $(METAL_FINAL_DIR)/final.gds
 	  || { cat $(METAL_DIR)/checks/m1_xor.log; exit 1; }
 	@tail -n 1 $(METAL_DIR)/checks/m1_xor.log
 
+# RELEASE 1.4: THE 1 GHz SPEED GRADE
+# The 1.3 function laid out again at a 1.0 ns core clock, in the 1.0 outline with 1.0's pins. The
+# grade runs the 1.0 layout rules above on the 1.3 sources in a build folder of its own, with the
+# core period handed to the constraints, its own design description, limits and sign-off
+# configuration, and spare groups placed after placement, before the clock tree. It pins six
+# threads, so that it can run beside the 900 MHz releases, which pin eight.
+GRADE_DIR := $(BUILD)/grade
+GRADE_PERIOD_PS := 1000
+GRADE_TARGET_NS := 1.0
+GRADE_BENCH_PERIOD_NS := 0.999
+GRADE_THREADS := 6
+GRADE_DESIGN := $(GRADE_DIR)/design.json
+GRADE_SIGNOFF_CONFIG := signoff/$(TOP)_1ghz.toml
+GRADE_LIMITS := signoff/$(TOP)_1ghz.limits.toml
+# In the grade's own make run, BUILD is already its folder.
+GRADE_SPARES_DIR := $(if $(GRADE),$(BUILD),$(GRADE_DIR))/place_spares
+GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_DIR) GRADE=1ghz RTL_LIST=$(METAL_SRC)/rtl/files.f \
+  CORE_PERIOD_PS=$(GRADE_PERIOD_PS) THREADS=$(GRADE_THREADS) SIGNOFF_CONFIG=$(GRADE_SIGNOFF_CONFIG) \
+  LIMITS=$(GRADE_LIMITS) CHECK_DESIGN=$(GRADE_DESIGN) CTS_INPUT_DB=$(GRADE_SPARES_DIR)/place_spares.odb \
+  FLOW_SETTINGS=flow/grade_1ghz.tcl FLOW_SETTINGS_FILES=views/plover_spw_pins.csv
+
+ifdef CORE_PERIOD_PS
+export CORE_PERIOD_PS
+endif
+ifdef FLOW_SETTINGS
+export FLOW_SETTINGS
+endif
+
+# The grade's design description: 1.3's, with the bench clock a little faster than the timing
+# target, so that the bench's 8 ns ring clock walks across the core cycle.
+$(GRADE_DIR)/design.sha: FORCE | $(METAL_SRC)/design.json
+	$(call stamp,$(METAL_SRC)/design.json scripts/grade_design.py,$(GRADE_BENCH_PERIOD_NS) $(GRADE_TARGET_NS))
+
+$(GRADE_DESIGN): $(GRADE_DIR)/design.sha
+	python3 scripts/grade_design.py --design $(METAL_SRC)/design.json --period-ns $(GRADE_BENCH_PERIOD_NS) \
+	  --target-ns $(GRADE_TARGET_NS) -o $@
+
+.PHONY: grade-sources signoff-1.4 bench-1.4 ci-flow-1.4 grade-views-commit grade-table grade-picture
+grade-sources: $(METAL_SRC)/design.json $(GRADE_DESIGN)
+
+# Any 1.0 layout target on the grade: make grade-place, grade-cts, grade-route, grade-eco, grade-gds,
+# grade-views, grade-equivalence, grade-early, grade-check-floorplan, grade-checks.
+grade-%: grade-sources
+	+$(GRADE_MAKE) $*
+
+# Spare groups of 1.2's kinds on 1.2's grid, found by the same site query on the placed grade and
+# fixed there, so that the clock tree, repair and routing work around them.
+ifdef GRADE
+# The query's count guard asks for about 1% of the layout's cells in spares. At placement the
+# layout holds fewer cells than when routed: 1.0 grew from 40,846 placed to 46,773 routed cells
+# (runs r06 and r09), a factor of 1.145, so the guard takes 1.145% of the placed count.
+GRADE_SPARES_GRID := $(SPARES_GRID) --share 0.01145
+
+$(GRADE_SPARES_DIR)/sites.sha: FORCE | $(PLACE_DIR)/place.odb
+	$(call stamp,$(PLACE_DIR)/place.def scripts/spare_sites.py scripts/def_pins.py,$(LEFS) $(GRADE_SPARES_GRID))
+
+$(GRADE_SPARES_DIR)/sites.tcl: $(GRADE_SPARES_DIR)/sites.sha
+	python3 scripts/spare_sites.py --def $(PLACE_DIR)/place.def --lef $(LEFS) $(GRADE_SPARES_GRID) \
+	  --tcl $@ --report $(GRADE_SPARES_DIR)/sites.json
+
+$(GRADE_SPARES_DIR)/inputs.sha: FORCE | $(PLACE_DIR)/place.odb $(GRADE_SPARES_DIR)/sites.tcl
+	$(call stamp,$(PLACE_DIR)/place.odb $(GRADE_SPARES_DIR)/sites.tcl $(FLOW_SDC) flow/setup.tcl flow/place_spares.tcl tools/pnr_stage.tcl tools/tools.mk,$(LIBS) $(THREADS))
+
+$(GRADE_SPARES_DIR)/place_spares.odb: $(GRADE_SPARES_DIR)/inputs.sha
+	$(call layout_stage,place_spares,$(GRADE_SPARES_DIR),FLOW_INPUT_DB=$(PLACE_DIR)/place.odb FLOW_SITES=$(GRADE_SPARES_DIR)/sites.tcl)
+	@grep -h '^place_spares:' $(GRADE_SPARES_DIR)/place_spares.log
+endif
+
+# Timing budget: failing endpoints by unit and path group, and the worst paths, at global placement
+# (ideal clocks, before repair) and with the clock tree built (before its repair).
+ifdef GRADE
+BUDGET_DIR := $(BUILD)/budget
+.PHONY: budget
+budget: $(PLACE_DIR)/place.odb $(CTS_DIR)/cts.odb
+	@mkdir -p $(BUDGET_DIR)/global $(BUDGET_DIR)/tree
+	$(call layout_stage,budget,$(BUDGET_DIR)/global,FLOW_INPUT_DB=$(PLACE_DIR)/global.odb FLOW_BUDGET_CLOCKS=ideal)
+	$(call layout_stage,budget,$(BUDGET_DIR)/tree,FLOW_INPUT_DB=$(CTS_DIR)/tree.odb FLOW_BUDGET_CLOCKS=propagated)
+	python3 scripts/budget_table.py $(BUDGET_DIR)/global/budget.endpoints.rpt $(BUDGET_DIR)/tree/budget.endpoints.rpt \
+	  > $(BUDGET_DIR)/budget.txt
+	@cat $(BUDGET_DIR)/budget.txt
+endif
+
+# Leakage budget of the grade: 1.3's own power check on its sign-off parasitics, with switching
+# scaled from 1.111 ns to the grade's 1.0 ns, against both power ratios, and the cell counts that the
+# smaller bound allows (plan, section Release 1.4 speed grade).
+LEAKAGE_DIR := $(BUILD)/leakage
+.PHONY: leakage-budget
+leakage-budget: $(METAL_FINAL_DIR)/final.gds
+	@rm -rf $(LEAKAGE_DIR) && mkdir -p $(LEAKAGE_DIR)
+	signoff run $(METAL_SIGNOFF_CONFIG) --only parasitics -j $(THREADS) --out $(LEAKAGE_DIR)/signoff \
+	  > $(LEAKAGE_DIR)/signoff.log 2>&1; test -s $(LEAKAGE_DIR)/signoff/parasitics/SS.spef \
+	  || { tail -n 20 $(LEAKAGE_DIR)/signoff.log; exit 1; }
+	$(MAKE) --no-print-directory check-power $(METAL_CHECKS) CHECK_SPEF_SS=$(LEAKAGE_DIR)/signoff/parasitics/SS.spef \
+	  CHECK_WORK=$(LEAKAGE_DIR)/checks > $(LEAKAGE_DIR)/power_1.3.log 2>&1 || { cat $(LEAKAGE_DIR)/power_1.3.log; exit 1; }
+	python3 scripts/leakage_budget.py --liberty $(LIBS) --netlist $(METAL_FINAL_DIR)/final.v \
+	  --power-log $(LEAKAGE_DIR)/power_1.3.log --scale 1.111 > $(LEAKAGE_DIR)/budget.txt
+	@cat $(LEAKAGE_DIR)/budget.txt
+
+# Sign-off of the grade: 1.0's sign-off rule in the grade's folder, with its configuration, and the
+# own checks on its netlist with its bench clock. make signoff runs it beside the 1.0 to 1.3 chain.
+signoff-1.4: grade-sources
+	+$(GRADE_MAKE) signoff-1.0 SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'
+
+# The grade's timing models give its own arcs, so they are committed apart in views/grade. Its LEF
+# abstract and pin table must equal 1.0's committed ones.
+grade-views-commit: grade-sources
+	+$(GRADE_MAKE) views
+	mkdir -p views/grade
+	cp $(GRADE_DIR)/views/$(TOP)_*.lib views/grade/
+
+# The grade's spare groups, from its final DEF
+doc/grade_spare_groups.csv: scripts/spare_table.py FORCE
+	+$(GRADE_MAKE) eco
+	python3 scripts/spare_table.py --def $(GRADE_DIR)/final/final.def --sites $(GRADE_SPARES_DIR)/sites.json -o $@
+
+grade-table: doc/grade_spare_groups.csv
+
+grade-picture: grade-sources
+	+$(GRADE_MAKE) eco
+	rm -f runs/grade.png
+	PICTURE_DEF=$(GRADE_DIR)/final/final.def PICTURE_PNG=runs/grade.png PICTURE_ROUTING=1 QT_QPA_PLATFORM=offscreen \
+	  klayout -zz -r scripts/picture.py > $(GRADE_DIR)/picture.log 2>&1
+	test -s runs/grade.png
+
+# The grade's lock, design and bench at its clock, and its flow through placement with the
+# equivalence proof, the early sign-off and the floorplan check
+bench-1.4: grade-sources
+	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/bench-1.4
+
+ci-flow-1.4: grade-sources
+	+$(GRADE_MAKE) place
+	+$(GRADE_MAKE) equivalence
+	+$(GRADE_MAKE) early
+	+$(GRADE_MAKE) check-floorplan
+
 # HANDOFF
 # Views for the chip's integration, from a signed-off database: release 1.3's by default, and
 # 1.0's, 1.1's or 1.2's with RELEASE=1.0, 1.1 or 1.2. The sign-off target stamps the content of its inputs
@@ -770,7 +916,7 @@ HANDOFF_SIGNOFF_TARGET := signoff-1.0
 HANDOFF_VIEWS_TARGET := views
 HANDOFF_VIEW_FILES = $(VIEWS)
 HANDOFF_CHECKS := $(BUILD)/checks
-HANDOFF_DIR := $(BUILD)/handoff-1.0
+HANDOFF_DIR := $(or $(HANDOFF_OUT),$(BUILD)/handoff-1.0)
 else ifeq ($(RELEASE),1.1)
 HANDOFF_LAYOUT := $(ECO_FINAL_DIR)
 HANDOFF_CONFIG := $(ECO_SIGNOFF_CONFIG)
@@ -804,9 +950,17 @@ HANDOFF_VIEWS_TARGET := metal-views
 HANDOFF_VIEW_FILES = $(metal-views_FILES)
 HANDOFF_CHECKS := $(METAL_DIR)/checks
 HANDOFF_DIR := $(BUILD)/handoff
+else ifeq ($(RELEASE),1.4)
+# The grade is handed off by 1.0's rules in its own folder, into build/handoff-1.4.
+HANDOFF_FORWARD := 1
 else
-$(error RELEASE must be 1.0, 1.1, 1.2 or 1.3)
+$(error RELEASE must be 1.0, 1.1, 1.2, 1.3 or 1.4)
 endif
+ifdef HANDOFF_FORWARD
+.PHONY: handoff
+handoff: grade-sources
+	+$(GRADE_MAKE) handoff RELEASE=1.0 HANDOFF_OUT=$(BUILD)/handoff-1.4
+else
 HANDOFF_WORK := $(HANDOFF_DIR)_work
 HANDOFF_MODES := func shift mbist
 
@@ -865,7 +1019,7 @@ $(HANDOFF_POWER) &: $(HANDOFF_DONE) scripts/power_report.py scripts/power_report
 	@echo "handoff: power by group and unit"
 	@python3 scripts/power_report.py --checks $(HANDOFF_CHECKS)/power --netlist $(HANDOFF_LAYOUT)/final.v \
 	  --def $(HANDOFF_LAYOUT)/final.def --spef $(HANDOFF_SIGNOFF)/parasitics/SS.spef --liberty $(LIBS) \
-	  --limits signoff/$(TOP).limits.toml --signoff-report $(HANDOFF_SIGNOFF)/report.json \
+	  --limits $(LIMITS) --signoff-report $(HANDOFF_SIGNOFF)/report.json \
 	  --work $(HANDOFF_WORK)/power --out $(HANDOFF_DIR)/power
 
 $(HANDOFF_DIR)/ir/ir_report.rpt: $(HANDOFF_DONE) scripts/ir_report.py
@@ -876,11 +1030,13 @@ $(HANDOFF_DIR)/README.txt: handoff-views $(HANDOFF_FILES) scripts/handoff_readme
 	python3 scripts/handoff_readme.py --dir $(HANDOFF_DIR) --signoff $(HANDOFF_SIGNOFF) --stamp $(HANDOFF_DONE) \
 	  --layout $(HANDOFF_LAYOUT) --views $(HANDOFF_VIEWS_TARGET) -o $@
 
+endif
+
 # MUTANT PROOFS
 # Equivalence of the mutated RTL with the RTL for the mutants that survive every bench. The work
 # folder lies under /var/tmp, because the prover refuses a path through a symbolic link.
 PROOF_WORK ?= /var/tmp/plover_spw_mutant_proofs
-mutant-proofs:
+mutant-proofs: metal-sources
 	$(MUTANT_PROOFS) $(PROOF_WORK)
 
 # METAL DENSITY
