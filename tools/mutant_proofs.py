@@ -99,6 +99,23 @@ start obf = obfb
 """
 SKID_BITS_26 = ["u_read.%s_word_reg[%d]" % (w, b) for w in ("oa", "ob") for b in (77, 78)]
 
+# The relation that carries eqcheck through mutant 1301. Every flip-flop pairs with its namesake.
+# Both reset synchronizers of u_clk_ctrl shift on clk_core, and the core one samples
+# rst_core_n & rst_cold_n, so each of its stages is high whenever the cold one's is: with scan
+# held off, cold implies the core reset, and u_regs' error_stray_q is cleared at any edge where
+# the two stray terms can differ.
+HINTS_1301 = """\
+word c1 = A:u_clk_ctrl.u_core_sync.stage1_q
+word c2 = A:u_clk_ctrl.u_core_sync.stage2_q
+word c3 = A:u_clk_ctrl.u_core_sync.stage3_q
+word k1 = A:u_clk_ctrl.u_cold_sync.stage1_q
+word k2 = A:u_clk_ctrl.u_cold_sync.stage2_q
+word k3 = A:u_clk_ctrl.u_cold_sync.stage3_q
+inv c1 | ~k1
+inv c2 | ~k2
+inv c3 | ~k3
+"""
+
 MUTANTS = [
     {"number": 97, "file": "spw_mbist.v",
      "old": "bus_ce_q  <= run_q & issue_q;", "new": "bus_ce_q  <= 1'b1 & issue_q;",
@@ -125,7 +142,10 @@ MUTANTS = [
      "what": "release 1.3, by hand: '~cold' dropped from the stray term of u_axi_wr (err_stray)",
      # A cold reset also asserts the core reset that clears ERROR.AXI_STRAY, so the term is taken to
      # be redundant at the ports; that holds only for the block from its reset pins.
-     "scopes": [block()]},
+     # The unit alone differs at err_stray in the first cycle of a cold reset; the block without hints
+     # ends undecided; with them it is proved.
+     "scopes": [unit("spw_axi_wr"), block(),
+                dict(block(), name="block plover_spw, hints of 1301", hints=HINTS_1301, pair_all_but=[])]},
 ]
 
 # For showing that the check fails: an observable mutation of the same line as 97.
@@ -142,8 +162,12 @@ DEMO = [
                      hints=HINTS_26, pair_all_but=SKID_BITS_26, ungate=True)]},
     {"number": 13010, "rtl": "build/metal/src/rtl", "file": "spw_axi_wr.v",
      "old": "assign err_stray = b_fire_q & count_zero & ~cold;", "new": "assign err_stray = b_fire_q & ~cold;",
-     "what": "demo: 'count_zero' dropped from the same stray term as 1301 (observable)",
-     "scopes": [block()]},
+     "what": "demo: 'count_zero' dropped from the same stray term as 1301 (observable), under the hints of 1301",
+     # The unit alone shows the difference at err_stray within a few cycles. At the block it reaches a
+     # port only through a ring read of ERROR, deeper than the prover searches, so the hinted block
+     # check is expected to end undecided there rather than find the trace; it must not pass.
+     "scopes": [unit("spw_axi_wr"),
+                dict(block(), name="block plover_spw, hints of 1301", hints=HINTS_1301, pair_all_but=[])]},
 ]
 
 
@@ -505,6 +529,10 @@ def prove(mutant, scope, base, threads, index, log):
             if verdict != "EQUIVALENT":
                 return "ERROR (check of the %s's enable reading: %s %s)" % (side, verdict, detail), work
         pair = ("in/golden_en.v", "in/mutant_en.v", "in/mutant_en.v", "in/golden_en.v", False, False)
+    elif scope.get("hints"):
+        # Hints name flip-flops and nets of the gate-cell copies, which were proved equal to their
+        # references above, so the two copies are compared.
+        pair = ("in/golden_net.v", "in/mutant_net.v", "in/mutant_net.v", "in/golden_net.v", False, False)
     else:
         pair = ("in/golden_ref.v", "in/mutant_net.v", "in/mutant_ref.v", "in/golden_net.v", True, True)
     hints = None
