@@ -863,6 +863,17 @@ leakage-budget: $(METAL_FINAL_DIR)/final.gds
 	  --power-log $(LEAKAGE_DIR)/power_1.3.log --scale 1.111 > $(LEAKAGE_DIR)/budget.txt
 	@cat $(LEAKAGE_DIR)/budget.txt
 
+# Clock arrival at every memory's clock pins in the final layout, with the sign-off parasitics at SS
+# (plan, section Release 1.4 speed grade: no chain bank's clock before the head banks').
+# MEMORY_CLOCKS_LAYOUT names another release's layout folder, with CHECK_SPEF_SS its parasitics.
+MEMORY_CLOCKS_LAYOUT ?= $(FINAL_DIR)
+.PHONY: memory-clocks
+memory-clocks: $(MEMORY_CLOCKS_LAYOUT)/final.def
+	CLOCKS_DEF=$(MEMORY_CLOCKS_LAYOUT)/final.def CLOCKS_SPEF=$(CHECK_SPEF_SS) CLOCKS_LIBS='$(LIBS)' \
+	  openroad -no_splash -exit scripts/memory_clocks.tcl > $(BUILD)/memory_clocks.log 2>&1 \
+	  || { cat $(BUILD)/memory_clocks.log; exit 1; }
+	@grep '^memory_clocks:' $(BUILD)/memory_clocks.log
+
 # Sign-off of the grade: 1.0's sign-off rule in the grade's folder, with its configuration, and the
 # own checks on its netlist with its bench clock. make signoff runs it beside the 1.0 to 1.3 chain.
 signoff-1.4: grade-sources
@@ -878,7 +889,8 @@ grade-views-commit: grade-sources
 # The grade's spare groups, from its final DEF
 doc/grade_spare_groups.csv: scripts/spare_table.py FORCE
 	+$(GRADE_MAKE) eco
-	python3 scripts/spare_table.py --def $(GRADE_DIR)/final/final.def --sites $(GRADE_SPARES_DIR)/sites.json -o $@
+	python3 scripts/spare_table.py --def $(GRADE_DIR)/final/final.def --sites $(GRADE_SPARES_DIR)/sites.json \
+	  --source "make grade-table) from the release 1.4 layout" -o $@
 
 grade-table: doc/grade_spare_groups.csv
 
