@@ -386,3 +386,92 @@ nets: enough spares of the needed kinds in g39 and its neighbours, the frozen
 keys as the command defines them, the W1C rule from the existing ERROR update,
 a one-bit ID change, MBIST (its forced-open gate passes a stray), the cold
 reset (it blocks b_fire) and the ring reset (it does not reach this logic).
+
+Release 1.4 change review
+-------------------------
+
+Release 1.4 implements the 1.3 function again at a 1 GHz core clock in the
+1.0 outline (plan, section Release 1.4 speed grade). The change was reviewed
+from the requirements, the plan's Release 1.4 section, the grade's limits
+beside the 900 MHz ones, the sign-off command's manual pages and the kit's
+Liberty at SS, with cases worked through by hand and no flow run. IR drop,
+utilization after repair, the AXI ready fan-out at 1 GHz, the chain-read to
+page-buffer path under a later chain clock, clock-gate enable timing and
+synchronizer failure rates were left out of that review. F1 to F5 are its
+findings; the last column gives what was run for each and its result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - F1
+     - A column budget of 35% of the 1.0 ns period (650 ps) would pass a
+       300 ps column input path at sign-off with +20 ps and fail it by 50 ps
+       against a filter that still launches at 720 ps, as the requirements
+       state the column stream in time.
+     - high
+     - The grade's limits keep 720 ps in and out for the column stream and
+       500 ps for AXI. col_ready then has 250 ps after uncertainty, so its
+       flip-flop stands at the pin. The constraints give both budgets in ps,
+       not as a share of the period.
+     - timing port budgets of the grade's sign-off, func and mbist at SS and
+       FF: passed (slack, 54 of 54; constrained, 26 of 26; runs r24 and r25).
+       The worst setup path of the grade is the column stream's
+       ``col_valid`` to a column gate enable, +13.4 ps. col_ready runs from
+       ``u_col_in.ready_q`` through an INV and the output buffer, 178 ps
+       from the flip-flop's clock pin to the port (r24).
+   * - F2
+     - The worst path's terms as first listed (240 + 715 + 23 + 43 ps) did
+       not give +21 ps against the early capture clock, uncertainty and
+       setup, so the gap at 1.0 ns was misstated.
+     - medium
+     - The path is restated line by line from the timing report (setup,
+       uncertainty, derates and common-path credit) before the gap is sized.
+     - grade budget at placement and with the tree (``make grade-budget``,
+       r24): 71 and 58 failing endpoints by unit and group; the worst
+       clk_core path, head bank 1's read to chain bank 1's gate enable,
+       -72.7 ps, restated term by term in the plan's section Release 1.4
+       speed grade
+   * - F3
+     - The added leakage was bounded by the quarter-load ratio alone. With
+       an idle estimate of 10% the idle ratio would bind first.
+     - low
+     - Both bounds are derived from the Liberty and 1.3's measured power,
+       and the smaller is taken.
+     - ``make leakage-budget`` (r24): quarter load 0.705 mW, idle 1.178 mW,
+       quarter binds; own power check on the grade's netlist at its bench
+       clock: idle 6.5%, quarter 36.8% of 10.361 mW (r24; release figures in
+       r25)
+   * - F4
+     - The 74 mW peak at 1 GHz did not follow from 10.2 mW of standard-cell
+       full load without saying that sign-off's peak holds the memories'
+       Liberty power and the memory estimates on top.
+     - low
+     - The plan gives the composition: 10.2 + 30.1 + 33.4 = 73.7 mW from
+       1.0's 9.2 + 27.1 + 30.0 = 66.3 mW.
+     - sign-off power and ir of the grade (r24): 73.90 mW of peak-window
+       power, of which 63.49 mW in the memories (Liberty and estimates) and
+       10.41 mW in standard cells; IR drop 2.20% against 2.4%
+   * - F5
+     - The bench's ring clock is fixed at 8.0 ns, so at exactly 1.0 ns every
+       ring edge falls at one place in the core cycle and the ring-to-core
+       handshake is seen at one latency. The bench is locked.
+     - low
+     - The grade's design description clocks the bench at 0.999 ns, within
+       the bench's 1%, while timing is held at 1.0 ns. The grade's netlist is
+       also proved equal to its synthesis and its synthesis to the 1.3 RTL.
+     - sign-off design (14 of 14, the 0.999 ns clock accepted), bench (16 of
+       16) and gatesim (24 of 24) at 0.999 ns; equiv (6 of 6) and rtl (6 of
+       6) (r24, r25)
+
+The review found these to hold: the clocks, the uncertainty, AXI at 500 ps,
+ring and scan at half their period, IR 2.4% (3% over 1.25), 1,400 cycles a
+page and the die-area goal in the grade's limits; the memory estimates scaled
+by 10/9 and rounded up; the 240 ps read and the 50 ps address hold; the
+leakage figures per cell; 11,000 SLVT cells under the 28% cap; the macro
+area; and no other target relaxed.

@@ -6,6 +6,52 @@ query-offload card's ASIC, once per query pipeline. These notes cover what the
 chip team must provide around it and what it must do with it. Ports, registers
 and formats are in the interface note (Plover-SPW interface).
 
+Release 1.4
+-----------
+
+Release 1.4 is the 1 GHz speed grade of the 1.3 function: a new layout of
+the 1.3 sources, in the 1.0 outline with 1.0's pins and pin order, so that it
+takes 1.0's place on the card (plan, section Release 1.4 speed grade). The
+900 MHz releases stay as they are. What differs for the chip team:
+
+* Clock. clk_core is 1.0 ns in func and mbist. clk_ring stays 8 ns and the
+  shift clocks 10 ns, with the same uncertainty (30 ps setup, 8 ps hold).
+  The ring-to-core bound and the reset inputs' bounds follow the core period
+  (1.0 ns, with 500 ps outside for the resets). Running the grade at
+  900 MHz is within its timing, but its power figures are given at 1 GHz.
+* Port budgets. The column stream keeps 720 ps outside in and out, and AXI
+  500 ps, as at 900 MHz, so the filter and the fabric get no less time. The
+  block's own share of the column stream shrinks to 250 ps after
+  uncertainty: ``col_ready`` comes from ``u_col_in.ready_q`` through an
+  inverter and the output buffer, and ``col_valid`` reaches the column
+  clock-gate enables, the grade's worst setup path (+13.4 ps at SS).
+* Function, registers and ID are 1.3's. ID reads 0x53505703 in both, so
+  software cannot tell the grade from 1.3 by ID; the card's own records
+  must.
+* Views. The LEF abstract and pin table are 1.0's (``views/plover_spw.lef``,
+  ``views/plover_spw_pins.csv``); sign-off compares the grade's rebuilt ones
+  with them. The timing models are the grade's own,
+  ``views/grade/plover_spw_MODE_CORNER.lib`` for func, shift and mbist at SS
+  and FF, from its layout and constraints at 1.0 ns. ``make handoff
+  RELEASE=1.4`` packages the grade into ``build/handoff-1.4/``: GDS, LEF,
+  these models, netlists, SPEF at SS and FF, SDC per mode with the 1.0 ns
+  period, the pin table, and the power and IR reports.
+* Power. Sign-off's peak-window power is 73.9 mW, against 66.3 mW at
+  900 MHz: 63.5 mW in the memories (their Liberty power and the
+  specification's estimates of 3.34, 2.23 and 1.67 mW per macro kind) and
+  10.4 mW in standard cells. Standard-cell power from bench activity at the
+  grade's clock is 10.36 mW at full load, 36.8% of it at quarter load and
+  6.5% idle (SS). Leakage rose by 0.14 to 0.16 mW, from 3,435 LVT and 4,269
+  SLVT cells (9.2% of cells).
+* IR drop. The power grid is 1.0's; static drop at peak-window power is
+  2.20% against the 2.4% limit (2.00% at 900 MHz).
+* Scan. 16 chains, the longest 611 stages (1.3: 624), so a 1.4 pattern needs
+  611 shift cycles. The chains are stitched on the grade's placement, so 1.3
+  patterns do not apply; ATPG runs on the grade's netlist.
+* Spares. 43 groups and 559 cells of 1.2's kinds on 1.2's grid, placed
+  before the clock tree, listed in ``doc/grade_spare_groups.csv``; all idle.
+* The figures are those of run r24 and of the release run r25.
+
 Release 1.3
 -----------
 

@@ -685,3 +685,184 @@ nets in detail. ``scripts/metal_splice.py`` writes the 1.2 DEF back with only
 those nets replaced, and stops if any cell differs. The 1.2 sessions then read
 the spliced layout, check it and extract it. A slew, load or hold fix may use
 spares only.
+
+Release 1.4 speed grade
+-----------------------
+
+Release 1.4 implements the 1.3 function again at a 1 GHz core clock, from
+synthesis to GDS, in the 1.0 outline with 1.0's pins and pin order, so that it
+takes the same place on the card. It is a new layout, not a change to the 1.3
+database, and 1.0 to 1.3 rebuild byte for byte beside it (run r25). Its limits
+are the specification's with clk_core at 1.0 ns in func and mbist; the column
+stream keeps 720 ps in and out and AXI 500 ps, as the requirements state both
+in time (design review, Release 1.4 change review, F1).
+
+Sources, constraints and build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Sources: the frozen RTL with the 1.1 and 1.3 patches (``make
+  metal-sources``), judged by the 1.3 bench and cases. No RTL change was
+  made, and ID stays 0x53505703.
+* Design description: ``scripts/grade_design.py`` writes 1.3's with clk_core
+  at 0.999 ns in the bench and 1.0 ns as the timing target, into
+  ``build/grade/design.json``. The sign-off command accepted the bench clock
+  within its 1% of the limits (design, 14 of 14, run r24), so the bench's
+  fixed 8.0 ns ring clock walks 8 ps a ring period across the core cycle
+  (F5). The bench, the gate-level runs and the own power and reset checks
+  clock the core at 0.999 ns.
+* Constraints: each SDC file that uses the core period reads it from
+  ``CORE_PERIOD_PS`` (1111 ps by default): the clocks of func and mbist, the
+  ring-to-core and reset bounds and the shift clocks' half period. The
+  grade's sign-off modes and its layout set 1000. The port budgets are in
+  ps and do not move.
+* Flow: the 1.0 flow in ``build/grade`` (``make grade-<target>``), with the
+  settings file ``flow/grade_1ghz.tcl``: flip-flops RVT, clock gates RVT or
+  LVT, hold repair with 15 ps of setup margin, and 1.0's pin table. The
+  floorplan puts every port where ``views/plover_spw_pins.csv`` has it and
+  stops on a port missing from the table or a row that names no port.
+* Spares: 1.2's kinds on 1.2's grid, found by the same site query
+  (``scripts/spare_sites.py``) on the placed grade, placed and fixed before
+  clock-tree synthesis, so that the tree, repair and routing work round them
+  and their tie nets route with the design. The query's count guard takes
+  1.145% of the placed cells, 1.0's growth from placement to route (40,846 to
+  46,773 cells, runs r06 and r09). 43 groups and 559 cells, as in 1.2
+  (``doc/grade_spare_groups.csv``, ``make grade-table``).
+
+Timing budget at placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis at 1.0 ns gives 37,995 cells with 9,311 registers, and its layout
+estimate misses the clock by 18 ps (latest path ``u_axi_wr.bready_q`` to
+``axi_bready``). ``make grade-budget`` reads the placed grade with scan
+flip-flops, clock gates, the OCV derates and the clock uncertainty in, and
+counts the endpoints below zero by unit and path group (run r24)::
+
+   at global placement, ideal clocks, before repair: 71 failing endpoints
+     u_lz          clk_core     69   worst  -85.5 ps   total -2335.0 ps
+     ports         clk_core      2   worst  -74.8 ps   total  -122.8 ps
+     by kind: memory pins 43, register inputs 24, ports 2, clock-gate enables 2
+   with the clock tree built, before its repair: 58 failing endpoints
+     u_clk_ctrl    path delay    4   worst  -77.3 ps   total  -191.1 ps
+     u_lz          clk_core     47   worst  -72.7 ps   total -1029.6 ps
+     u_col_in      clk_core      2   worst  -56.6 ps   total  -112.5 ps
+     u_transpose   clk_core      5   worst  -10.1 ps   total   -34.1 ps
+     by kind: memory pins 27, register inputs 20, clock-gate enables 11
+
+The budget was drawn on the placement of the final flow (r24), after the
+first trial layouts r21 to r23, and not before them.
+
+With ideal clocks the worst path runs from ``u_mbist.run_q`` through its
+buffered fan-out (215 to 241 ps transitions on an INVx1 and two BUFx2) to the
+address of chain bank 2, -85.5 ps: an ideal-clock figure that placement
+repair removes by sizing the fan-out. With the tree built, the worst clk_core
+path is the head-to-chain path that the plan names, now ending at the chain
+bank's clock-gate enable. From the report (SS, func, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - ps
+     - time
+   * - launch: clk_core edge, clock network to ``u_lz.u_head1.u_mem/rclk``
+     - 424.1
+     - 424.1
+   * - register-file read to ``rdata_out[17]``
+     - 239.8
+     - 663.9
+   * - 18 cells (AO32, AO221, OR4, MAJ, OA21, two OA332, AO221, AO21, OA33,
+       AO222, XNOR2, AND4, AND2, BUFx6f, NAND2, AO32, NAND2; 8 LVT and 10
+       SLVT after placement repair), wire included
+     - 625.9
+     - 1289.8
+   * - data arrival at ``u_lz.u_chain1.u_cg.u_icg/ENA``
+     -
+     - 1289.8
+   * - capture: next edge, clock network to the ICG's CLK
+     - 1000.0 + 295.1
+     - 1295.1
+   * - clock uncertainty
+     - -30.0
+     - 1265.1
+   * - common-path pessimism credit
+     - +9.9
+     - 1275.0
+   * - ICG setup (clock-gating check)
+     - -57.9
+     - 1217.1
+   * - slack
+     - -72.7
+     -
+
+The OCV derates are inside the cell and clock-network delays. The capture
+gate's clock arrives 129 ps before the launching head bank's, since the gate
+stands above the chain bank's clock, and its 57.9 ps setup is that of the
+gating check. The 1.111 ns path that the plan quotes (977 ps from the launch
+clock pin to chain bank 1's address, +21 ps) is not the worst at 1.0 ns once
+the tree is built: the path to the gate enable of the same chain bank is. By
+the report's own terms a 1.0 ns clock costs every path 111 ps, so every path
+within 111 ps of critical at 900 MHz fails before repair (F2).
+
+Leakage budget
+~~~~~~~~~~~~~~
+
+Faster switching raises the switching and internal power of each window by
+the clock ratio and leaves leakage as it is; added leakage L raises all three
+windows alike. Quarter load then bounds L by (0.40 F - Q) / 0.60 and idle by
+(0.15 F - I) / 0.85. ``make leakage-budget`` runs 1.3's own power check on
+its sign-off parasitics (full 9.151 mW with 0.143 mW of leakage, quarter
+3.289 with 0.148, idle 0.486 with 0.168), scales it by 1.111 and reads the
+default leakage of every cell in the SS Liberty (run r24)::
+
+   scaled by 1.1110: full 10.151 mW, quarter 3.637 mW (35.8%), idle 0.521 mW (5.1%)
+   quarter load allows 0.705 mW more leakage, idle 1.178 mW; the quarter-load bound holds: 0.705 mW
+   NAND2x1 leaks 1.02, 7.24 and 46.29 nW in RVT, LVT and SLVT
+   NAND2x1 cells allowed: 113313 to LVT or 15573 to SLVT
+   mean RVT logic cell of 1.3 (31942 cells): 10.64 nW more in LVT, 77.61 nW more in SLVT
+   mean cells allowed: 66252 to LVT or 9083 to SLVT
+
+Quarter load binds, at 0.705 mW: about 9,000 mean logic cells in SLVT, or
+66,000 in LVT, more than the layout holds (F3). The Liberty's figures lie
+below the plan's (1.4, 9.7 and 61 nW for a NAND2x1 at SS), so the counts are
+higher than its 11,000. The bounds were derived after the first trial
+layouts, not before them. The grade uses 3,435 LVT and 4,269 SLVT cells, and
+its measured leakage rose by 0.14 to 0.16 mW over 1.3's in the three windows
+(run r24), a fifth of the bound.
+
+Closure
+~~~~~~~
+
+The plan's order was kept. Each step was judged on the layout's own timing
+after repair, and the grade was routed in each run, since a whole run takes
+minutes here.
+
+1. Threshold voltage. Placement and tree repair run twice, RVT and LVT first
+   and SLVT only in the second pass, as in 1.0 (run r03). In the first layout
+   (r21) repair also made flip-flops and clock gates LVT, so the settings file
+   now holds flip-flops to RVT (r22). That left the column stream's
+   ``col_valid`` 31.5 ps short at the enables of the column input gates,
+   which stand near the root of the tree within 250 ps after uncertainty, so
+   clock gates may take LVT, never SLVT (r23). Clock buffers are RVT
+   throughout. The final layout has 297 LVT clock gates, all flip-flops RVT.
+2. Clock skew. No step was taken: timing closed without it. The plan's aim
+   that no chain bank's clock arrive before the head banks' is not met. In
+   the final layout (``make grade-memory-clocks``, SS, sign-off parasitics)
+   the chain banks' clocks arrive at 403.0 to 406.3 ps and the head banks'
+   at 407.0 to 410.1 ps, so a chain bank leads a head bank by up to 7.1 ps
+   (1.3: chain 406.7 to 412.5 ps, head 408.1 to 416.3 ps). The largest
+   insertion fell from 424.9 ps (1.3) to 409.7 ps and the spread from 88.9
+   to 81.5 ps (own clock check, r24), from the tree's own build.
+3. Hold repair keeps 15 ps of setup margin (``-setup_margin 15``), so that it
+   pads no path into a setup miss. In r21 it padded column inputs with three
+   buffers each and left ``col_bytes[0]`` 4.3 ps short at sign-off.
+4. Placement and sizing: the macro band is 1.0's, unchanged, since no path
+   report showed a gain from moving it. The pins stand where 1.0's pin table
+   has them (r24); the pin placer, left to itself, placed them by the 1.3
+   netlist's connections, and the LEF abstract and pin table differed from
+   1.0's.
+
+Sign-off of r24: setup +13.4 ps in func and mbist and +268.2 ps in shift at
+SS, hold +6.5 ps at FF; the worst setup path is ``col_valid`` to the enable of
+``u_col_in.u_cg_b`` (720 ps outside, three cells, an LVT clock gate). IR drop
+2.20% at 73.9 mW of peak-window power, the grid unchanged (F4). The figures
+of the release are those of run r25 (README, Targets and results).
