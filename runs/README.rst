@@ -60,6 +60,16 @@ leave out filler cells.
      - `the release 1.3 metal-only stage on the 1.2 layout <r19_metal.rst>`_
    * - r20
      - `release 1.3 <r20_release.rst>`_
+   * - r21
+     - `the 1 GHz grade's first layout <r21_grade_first.rst>`_
+   * - r22
+     - `flip-flops and clock gates in RVT, hold repair with setup margin <r22_sequential_vt.rst>`_
+   * - r23
+     - `clock gates in RVT or LVT <r23_gate_vt.rst>`_
+   * - r24
+     - `1.0's pin table, the timing and leakage budgets, the first whole sign-off of the grade <r24_pin_table.rst>`_
+   * - r25
+     - `release 1.4 <r25_release.rst>`_
    * - mutant 7
      - `the window that r12 named does not exist; proof undecided <mutant7_window.rst>`_
    * - checks
@@ -79,3 +89,9 @@ count the 559 spare-group cells.
 r08 gives no cell figures, since its record kept none. For r09 to r13 the timing figures are the flow's
 own on the final layout (ECO stage, extracted); the sign-off figures are in
 their records and in ``signoff.csv``.
+r21 to r24 are the 1 GHz grade's layouts (release 1.4), each built through
+routing; their timing figures are the flow's own after the last repair on the
+extracted layout, at 1.0 ns. r21 to r23 ran on a build machine that was
+replaced, and only the figures copied from their logs remain, so their
+tns and overflow are empty. ``grade.png`` is the routed grade (``make
+grade-picture``, r24).

@@ -199,3 +199,40 @@ bad input, from the 1.3 development build of r19:
 The splice also stopped in development on the stage's first DEF, which
 lists the held nets in NETS as well (r19); it now takes only the planned
 nets from there and stops if any other net carries wiring.
+
+The scripts and guards of the 1 GHz grade (release 1.4) were each run once on
+a bad input, from the grade's build of r24:
+
+.. list-table::
+   :header-rows: 1
+
+   * - guard
+     - bad input
+     - result
+   * - ``scripts/grade_design.py``
+     - a bench period of 1.01 ns against a 1.0 ns target; a clock port
+       ``clk_nope``
+     - exit 1, ``grade_design: the bench period 1.0100 ns must lie above 0
+       and at most the target 1.0000 ns``; exit 1, ``... names 0 clocks on
+       port clk_nope, one expected``
+   * - ``scripts/budget_table.py``
+     - the tree budget's endpoint report with its fifth line replaced by
+       ``garbage line here``
+     - exit 1, ``budget_table: /tmp/bad/e.rpt:5: unparsed line: garbage line
+       here``
+   * - ``scripts/leakage_budget.py``
+     - 1.3's power log without the quarter row; the same log with the full
+       row cut to two figures
+     - exit 1, ``leakage_budget: /tmp/bad/p.log lacks the quarter window``;
+       exit 1, ``... cannot read the window row: full  0.1 0.2``
+   * - floorplan pin table (``flow/floorplan.tcl``)
+     - 1.0's pin table without the ``col_ready`` row; the table with a row
+       for ``no_such_port`` added (a settings file naming each, the grade's
+       floorplan stage in a scratch build)
+     - exit 2, ``floorplan: port col_ready is not in
+       /tmp/bad/pins_missing.csv``; exit 2, ``floorplan:
+       /tmp/bad/pins_extra.csv names no_such_port, which the design does not
+       have``
+
+``scripts/memory_clocks.tcl`` is a report with no bar, and was not run on a
+bad input.
