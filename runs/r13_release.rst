@@ -73,3 +73,89 @@ Not checked
 * Antennas (no rules in the kit), device-level LVS (no deck) and metal
   density (the block is delivered without fill, ``make density``).
 * The timing models carry no OCV derate.
+
+Targets and results
+-------------------
+
+The release 1.0 column of the README's targets table, moved here when the
+table took the release 1.4 column. Where it reads "the same", it repeats
+the column of the next release (runs r15 and r17); "as 1.1" names that
+release's column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - release 1.0
+     - source
+   * - throughput, incompressible data
+     - at most 1,400 cycles a page
+     - 1,271
+     - bench run workload
+   * - core clock, setup, every mode and corner
+     - 900 MHz (1.111 ns)
+     - +21.1, +14.3, +321.4 ps
+     - sign-off slack
+   * - hold, every mode and corner
+     - no negative slack
+     - +16.5, +16.5, +14.2 ps
+     - sign-off slack
+   * - SLVT share of cells
+     - at most 28%
+     - 0.5% (215 of 45,646)
+     - own static check
+   * - flip-flops behind a clock gate
+     - at least 92%
+     - 98.3% of 9,296
+     - own static check
+   * - utilization and outline
+     - 54% at 1.5:1, fixed at RTL freeze; die area 35,780 to 35,800 um2
+     - 35,792.6 um2; 53.3%
+     - sign-off goals, own static check
+   * - cells
+     - 37,668 at synthesis, 45,646 on the layout (plan, Sizing)
+     - 37,668 and 45,646
+     - sign-off frozen, runs/compare_bytes.rst
+   * - idle and quarter-load power
+     - at most 15% and 40% of full load
+     - 5.3% and 35.9% (9.145 mW)
+     - own power check
+   * - static IR drop
+     - 3% per rail at 1.25 times peak-workload power, held as 2.4% at
+       peak-window power
+     - 2.00%, 1.81% at 66.28 mW
+     - sign-off ir
+   * - SRAM enables in the idle run
+     - all low
+     - 18 of 18
+     - own static check
+   * - clock trees
+     - insertion and skew reported
+     - 416.2 ps, 80.3 ps; 21 ps
+     - own clock check, sign-off clocks
+   * - MBIST on the final netlist
+     - passes
+     - the same
+     - sign-off gatesim
+   * - scan
+     - chains shift on the final netlist
+     - longest 610
+     - own scan check
+   * - testbench
+     - every run passes
+     - 12 of 12
+     - sign-off bench and gatesim
+   * - coverage
+     - 90% of lines and branches
+     - 99.7%, 99.1%
+     - sign-off coverage, CI
+   * - mutants
+     - the specification's limits as sign-off holds them: 26 of 30 drawn
+       over all modules, 14 of 20 in control logic
+     - 28 of 30 and 18 of 20 with the main bench, as a release judges
+     - sign-off mutants, CI
+   * - DRC
+     - clean
+     - 0
+     - sign-off drc

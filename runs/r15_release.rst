@@ -114,3 +114,95 @@ The kit has no antenna rules and no LVS deck (N/A and trace-only, as in
 1.0). ``make handoff RELEASE=1.0`` was not run in this release; r13 made the
 1.0 hand-off. Mutant 7 survives, as in 1.0 (``mutant7_window.rst``). The memory
 timing and power are estimates.
+
+Targets and results
+-------------------
+
+The release 1.1 column of the README's targets table, moved here when the
+table took the release 1.4 column. Where it reads "the same", it repeats
+the column of the next release (runs r15 and r17); "as 1.1" names that
+release's column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - release 1.1
+     - source
+   * - throughput, incompressible data
+     - at most 1,400 cycles a page
+     - 1,271
+     - bench run workload
+   * - core clock, setup, every mode and corner
+     - 900 MHz (1.111 ns)
+     - func +21.1 ps, mbist +14.3 ps, shift +292.7 ps (SS)
+     - sign-off slack
+   * - hold, every mode and corner
+     - no negative slack
+     - func and mbist +15.2 ps, shift +14.4 ps (FF)
+     - sign-off slack
+   * - SLVT share of cells
+     - at most 28%
+     - 0.5% (221 of 45,769)
+     - own static check
+   * - flip-flops behind a clock gate
+     - at least 92%
+     - 98.3% of 9,310
+     - own static check
+   * - utilization and outline
+     - 54% at 1.5:1, fixed at RTL freeze; die area 35,780 to 35,800 um2
+     - 35,792.6 um2; 53.4%
+     - sign-off goals, own static check
+   * - cells
+     - 37,668 at synthesis, 45,646 on the layout (plan, Sizing)
+     - 45,769 on the layout (185 added, 62 removed by the ECO); the patched
+       RTL synthesizes to 37,744
+     - sign-off frozen, runs/compare_bytes.rst
+   * - ECO: cells added, moved; nets routed again
+     - at most 200, none; at most 600 (the ECO's own limits, plan)
+     - 185, 0; 482
+     - sign-off frozen and goals
+   * - idle and quarter-load power
+     - at most 15% and 40% of full load
+     - 5.3% and 35.9% (9.148 mW)
+     - own power check
+   * - static IR drop
+     - 3% per rail at 1.25 times peak-workload power, held as 2.4% at
+       peak-window power
+     - 2.00%, 1.81% at 66.28 mW
+     - sign-off ir
+   * - SRAM enables in the idle run
+     - all low
+     - 18 of 18
+     - own static check
+   * - clock trees
+     - insertion and skew reported
+     - 424.8 ps, 88.9 ps; 32 ps
+     - own clock check, sign-off clocks
+   * - MBIST on the final netlist
+     - passes
+     - the same
+     - sign-off gatesim
+   * - scan
+     - chains shift on the final netlist
+     - longest 624 (chain 2 holds the 14 new flip-flops)
+     - own scan check
+   * - testbench
+     - every run passes
+     - 12 of 12
+     - sign-off bench and gatesim
+   * - coverage
+     - 90% of lines and branches
+     - 99.7%, 99.1%
+     - sign-off coverage, CI
+   * - mutants
+     - the specification's limits as sign-off holds them: 26 of 30 drawn
+       over all modules, 14 of 20 in control logic
+     - 28 of 30 and 18 of 20 with the main bench, as a release judges (20 of
+       20 with the gate-probe bench); survivors 7 and 26
+     - sign-off mutants, CI
+   * - DRC
+     - clean
+     - 0
+     - sign-off drc

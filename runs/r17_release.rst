@@ -132,3 +132,103 @@ in control logic, which only the gate-probe bench catches, so the release
 reads 28 of 30 and 18 of 20 with the main bench, as r15 did. No metal-only change was made with a spare,
 so using one (plan, section Using a spare) has not been tried. The memory
 timing and power are estimates.
+
+Targets and results
+-------------------
+
+The release 1.2 column of the README's targets table, moved here when the
+table took the release 1.4 column. Where it reads "the same", it repeats
+the column of the next release (runs r15 and r17); "as 1.1" names that
+release's column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - release 1.2
+     - source
+   * - throughput, incompressible data
+     - at most 1,400 cycles a page
+     - 1,271 cycles a page
+     - bench run workload
+   * - core clock, setup, every mode and corner
+     - 900 MHz (1.111 ns)
+     - func +21.2 ps, mbist +14.3 ps, shift +292.7 ps (SS)
+     - sign-off slack
+   * - hold, every mode and corner
+     - no negative slack
+     - func and mbist +15.2 ps, shift +14.4 ps (FF)
+     - sign-off slack
+   * - SLVT share of cells
+     - at most 28%
+     - 0.5% (221 of 45,769 functional cells; the 559 spare-group cells, all
+       RVT, apart)
+     - own static check
+   * - flip-flops behind a clock gate
+     - at least 92%
+     - 98.3% of 9,310 (the 86 spare flip-flops apart)
+     - own static check
+   * - utilization and outline
+     - 54% at 1.5:1, fixed at RTL freeze; die area 35,780 to 35,800 um2
+     - die 35,792.6 um2; 53.6% covered
+     - sign-off goals, own static check
+   * - cells
+     - 37,668 at synthesis, 45,646 on the layout (plan, Sizing)
+     - 46,328 on the layout: 1.1's 45,769 and 559 in spare groups
+     - sign-off frozen, runs/compare_bytes.rst
+   * - ECO: cells added, moved; nets routed again
+     - at most 200, none; at most 600 (the ECO's own limits, plan)
+     - as 1.1
+     - sign-off frozen and goals
+   * - spares: cells added; 1.1 cells moved, resized or removed; 1.1 nets
+       routed again
+     - 559 (the group table), none, none (plan)
+     - 559; 0, 0, 0; none (the 43 new tie nets count as rerouted)
+     - sign-off frozen and goals
+   * - idle and quarter-load power
+     - at most 15% and 40% of full load
+     - 5.3% and 35.9% (full 9.149 mW of standard cells at SS, the spares'
+       leakage included)
+     - own power check
+   * - static IR drop
+     - 3% per rail at 1.25 times peak-workload power, held as 2.4% at
+       peak-window power
+     - 2.00% VDD, 1.81% VSS at 66.28 mW
+     - sign-off ir
+   * - SRAM enables in the idle run
+     - all low
+     - 18 of 18 low
+     - own static check
+   * - clock trees
+     - insertion and skew reported
+     - largest insertion 424.8 ps, spread 88.9 ps; sign-off skew 32 ps
+     - own clock check, sign-off clocks
+   * - MBIST on the final netlist
+     - passes
+     - passes on both netlists, and reports a planted stuck bit in transpose
+       bank 0 alone
+     - sign-off gatesim
+   * - scan
+     - chains shift on the final netlist
+     - 16 chains, longest 624, as in 1.1; the 86 spare flip-flops on no chain
+     - own scan check
+   * - testbench
+     - every run passes
+     - 12 of 12 runs of the patched bench, with the AXI monitor's new
+       response check, on RTL and both netlists
+     - sign-off bench and gatesim
+   * - coverage
+     - 90% of lines and branches
+     - 99.7% of lines, 99.1% of branches
+     - sign-off coverage, CI
+   * - mutants
+     - the specification's limits as sign-off holds them: 26 of 30 drawn
+       over all modules, 14 of 20 in control logic
+     - 28 of 30 and 18 of 20 with the main bench, as a release judges;
+       survivors 7 and 26
+     - sign-off mutants, CI
+   * - DRC
+     - clean
+     - 0
+     - sign-off drc
