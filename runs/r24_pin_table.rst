@@ -47,10 +47,13 @@ want of a recorded row::
 
 The fault runs build the patched sources with ``make grade-sources`` in a copy
 of the project. Run from the grade's own make run, that make inherited its
-command-line settings through MAKEFLAGS, built the sources into the grade's
-build folder, and the bench ran on sources without the fault. The
-configuration now runs that make without MAKEFLAGS; ``signoff run
---only faults`` with the grade's MAKEFLAGS set by hand then passed, 2 of 2.
+command-line settings, built the sources into the grade's build folder, and
+the bench ran on sources without the fault. A first fix cleared MAKEFLAGS
+alone; ``signoff run --only faults`` with MAKEFLAGS set by hand passed, but
+the first release attempt (r25) failed the same way, since the settings also
+reach the environment. The fault's make now starts from an empty environment
+(``env -i``, commit a781bd5), and the faults passed, 2 of 2, from within a
+make run with the grade's settings.
 The record row is written by the release run (r25).
 
 Figures of the run: setup +13.4 ps (func, mbist) and +268.2 ps (shift) at SS,

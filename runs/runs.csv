@@ -21,3 +21,4 @@ r21,627abd1+eco+metal,final,-1.2,,,,,,,9.2
 r22,627abd1+eco+metal,final,-31.5,,,,,,,
 r23,627abd1+eco+metal,final,1.3,,9.5,,,46590,,9.3
 r24,627abd1+eco+metal,final,11.2,0.0,4.2,0.0997,0,46828,7167.0,9.1
+r25,627abd1+eco+metal,final,11.2,0.0,4.2,0.0997,0,46828,7167.0,9.1

@@ -19,6 +19,26 @@ plover_spw,setup_slack_ns,0.014256
 plover_spw,synth_cells,37668
 plover_spw,timed_endpoints,71346
 plover_spw,wire_length_um,385709
+plover_spw-1ghz,bench_idle_end_ns,6702.29
+plover_spw-1ghz,bench_idle_start_ns,2706.29
+plover_spw-1ghz,bench_page_cycles,1271
+plover_spw-1ghz,bench_peak_end_ns,15122.9
+plover_spw-1ghz,bench_peak_start_ns,9396.59
+plover_spw-1ghz,bench_quarter_end_ns,18880.1
+plover_spw-1ghz,bench_quarter_start_ns,1720.38
+plover_spw-1ghz,cell_area_um2,7166.96
+plover_spw-1ghz,core_area_um2,34145.2
+plover_spw-1ghz,die_area_um2,35792.6
+plover_spw-1ghz,excepted_endpoints,1772
+plover_spw-1ghz,exceptions,30
+plover_spw-1ghz,hold_slack_ns,0.006506
+plover_spw-1ghz,max_delays_ns,9
+plover_spw-1ghz,period_ns,1
+plover_spw-1ghz,power_mw,73.8989
+plover_spw-1ghz,setup_slack_ns,0.013391
+plover_spw-1ghz,synth_cells,37981
+plover_spw-1ghz,timed_endpoints,71472
+plover_spw-1ghz,wire_length_um,402660
 plover_spw-eco,bench_idle_end_ns,7455.92
 plover_spw-eco,bench_idle_start_ns,3011.92
 plover_spw-eco,bench_page_cycles,1271
