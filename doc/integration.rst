@@ -58,7 +58,8 @@ Release 1.3
 Release 1.3 is release 1.2 with a fix made in metal alone: a write response
 that arrives with no burst outstanding no longer stops the writer. Ports,
 pins, pin order, outline, every cell and its place, fill included, and the
-LEF abstract are 1.2's. What the chip team sees change:
+LEF abstract are 1.2's, and 41 nets were routed again on M2 to M7 (run r19).
+What the chip team sees change:
 
 * ID reads 0x53505703. Its low byte is the revision, 0x03 from 1.3 on and
   0x01 in 1.0 to 1.2, so software reads it to learn whether the new bit
@@ -88,7 +89,7 @@ LEF abstract are 1.2's. What the chip team sees change:
   the 41 nets rerouted. Of the 559 spare cells of 1.2, 541 stay idle for a
   later change.
 * Timing, power and drop of 1.3 are given in the README's targets table,
-  from run r20.
+  from run r20, and in full in the targets table of that run's record.
 
 Release 1.2
 -----------
@@ -102,6 +103,9 @@ pins, pin order, outline and LEF abstract are 1.1's.
   Their inputs, the flip-flops' clocks included, are on the group's tie net
   spare_gNN_tie, and their outputs are open. Cells are named
   spare_gNN_KIND_M.
+* Each group's tie-low cell holds 28 inputs. Neither Liberty nor the
+  constraints limit its load. The spare flip-flops are never clocked, so a
+  netlist simulation shows them unknown, with their outputs open.
 * ``doc/spare_groups.csv`` lists each group with its anchor (grid point, lane
   channel or the unit it stands beside), the place of its tie-low cell and its
   cells. 27 groups stand on a 25 um grid below the macro band, 12 in the four
@@ -150,8 +154,8 @@ ECO on the routed 1.0 database, which changes this for the chip team:
   neighbour behind the same gate, and all 14 fell into chain 2, which grows
   from 610 to 624 stages (see Scan and test). The scan ports and their order
   are unchanged.
-* Timing, power and drop of 1.1 are given in the README's targets table,
-  from run r15.
+* Timing, power and drop of 1.1 are given in the targets table of the
+  record of run r15.
 
 Clocks and resets
 -----------------
@@ -417,7 +421,9 @@ Metal fill
 The block is delivered without metal fill. The kit's M5 rule asks for 15 to
 90% density in 20 um windows stepped by 10 um. On the final GDS of run r12,
 M5 covers 3.3 to 29.6% of each window, and 152 of the 308 windows lie below
-15% (``make density``). Chip-level fill must cover the block, M5 above all.
+15% (``make density``). Sign-off runs the kit's density rules only when
+asked to, and this project does not ask. Chip-level fill must cover the
+block, M5 above all.
 
 Views
 -----
@@ -463,6 +469,67 @@ have changed since the last run.
      - ``power/``, ``ir/``
      - peak, quarter and idle windows by group and by unit, and the worst
        instances of each rail
+
+Make targets by release
+-----------------------
+
+``make signoff`` builds and runs the sign-off of releases 1.0 to 1.3 in turn
+and of the 1.4 grade beside them, with its log in ``build/signoff-1.4.log``, and
+``make signoff-1.0`` to ``make signoff-1.4`` sign off one each. The stages of
+each release can also be run alone. Every result stays under ``build/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - stages
+     - tables, pictures and views
+   * - 1.0
+     - ``make place`` runs synthesis, floorplan, power grid and placement,
+       ``make eco`` goes on through the clock tree, routing and the ECO
+       stage, and ``make gds`` merges the GDS
+     - ``make picture`` and ``make route-picture`` redraw ``runs/place.png``
+       and ``runs/route.png``; ``make views`` and ``make views-commit``
+       (``views/``)
+   * - 1.1
+     - ``make eco-sources`` applies the patches in ``eco/`` to a copy of the
+       sources in ``build/eco/src``, and ``make eco-synth``, ``make
+       eco-layout`` and ``make eco-gds`` synthesize it and make the ECO on
+       the 1.0 database
+     - ``make eco-picture`` (``runs/eco.png``); ``make eco-views`` and
+       ``make eco-views-commit`` (``views/eco/``)
+   * - 1.2
+     - ``make spares-sites``, ``make spares-layout`` and ``make spares-gds``
+       choose the spare groups' sites on the 1.1 layout, run the spare-cell
+       stage and merge its GDS
+     - ``make spares-table`` (``doc/spare_groups.csv``), ``make
+       spares-picture`` (``runs/spares.png``), ``make spares-views``
+       (``views/spares/``)
+   * - 1.3
+     - ``make metal-sources`` applies 1.1's and 1.3's patches to a copy of
+       the sources in ``build/metal/src``, and ``make metal-synth``, ``make
+       metal-plan``, ``make metal-layout`` and ``make metal-gds`` synthesize
+       it, find the change's spares and nets, make the change on the 1.2
+       layout and merge its GDS; ``make metal-m1`` compares drawn M1 with
+       1.2's
+     - ``make metal-table`` (``doc/metal_changes.csv``), ``make
+       metal-picture`` (``runs/metal.png``), ``make metal-views``
+       (``views/metal/``)
+   * - 1.4
+     - ``make grade-TARGET`` runs any 1.0 layout target on the grade in
+       ``build/grade`` (``grade-place``, ``grade-eco``, ``grade-gds``,
+       ``grade-views``, ``grade-checks``, ``grade-check-floorplan``,
+       ``grade-budget``, ``grade-memory-clocks``), and ``make
+       leakage-budget`` derives the grade's leakage bounds from 1.3's power
+     - ``make grade-views-commit`` (``views/grade/``), ``make grade-table``
+       (``doc/grade_spare_groups.csv``), ``make grade-picture``
+       (``runs/grade.png``)
+
+``make handoff`` packages release 1.3 into ``build/handoff/``, and ``make
+handoff RELEASE=1.4`` (or 1.2, 1.1, 1.0) packages that release into
+``build/handoff-1.4/`` (``build/handoff-1.2/`` and so on). ``make density``
+reports the M5 density of the final GDS, and ``scripts/power_sources.py``
+writes the sign-off power sources from a DEF.
 
 Timing models
 -------------

@@ -56,3 +56,10 @@ Mutant 7 therefore stays open, and the README lists it. A proof needs an AXI
 environment assumption (no write response without an outstanding burst),
 which the bench's AXI monitor does not check yet, so that check would have to
 be added to the bench first.
+
+Since then the bench's AXI monitor flags a write response that arrives with
+no burst outstanding, and the sign-off fault
+``tests/faults/axi_spurious_response.patch`` shows that it does
+(``own_checks_bad_inputs.rst``, The write response check of the AXI
+monitor). A proof of mutant 7 can take this check as its assumption, but
+none has been run with it.

@@ -46,7 +46,9 @@ All 43 groups found four. The stage then read::
                  and 257 added, 51202 cells of release 1.1 kept in place
 
 Groups g25 (grid) and g39 (beside u_regs) took their second candidate. The
-tie nets have 371 um of wire, on M2 to M6. The splice copied every 1.1 net
+query models the router's access and spacing rules and is not the rules
+themselves, so the stage's own route with the 1.1 wiring held is the check.
+The tie nets have 371 um of wire, on M2 to M6. The splice copied every 1.1 net
 from the 1.1 DEF, and the session that read the spliced layout back passed
 the layout tool's placement, power-grid and routing checks.
 
@@ -74,7 +76,9 @@ gatesim and mutants, and failed four items::
   pattern left the except list. Netlist and logic could be kept with the
   spares excepted (559 and 86 changes allowed).
 * The check counts each new tie net as rerouted. The goal is bounded at 43,
-  their number.
+  their number, and not at 0. That no 1.1 net changed rests on the splice,
+  which copies every 1.1 net from the 1.1 DEF and stops otherwise, and on
+  the count being exactly the tie nets' number.
 
 The own checks passed on the 1.2 netlist: scan 16 chains, 9,298 flip-flops
 shifted, longest 624, with the 86 spare flip-flops on no chain; power idle
@@ -133,3 +137,9 @@ The 1.0 and 1.1 rows of ``runs/signoff.csv`` came out unchanged, and the 1.2
 rows were written for the first time. A second ``make signoff-1.2`` started
 by hand alongside it shared its sign-off folder, which the other run emptied,
 so that run's clock check found no parasitics and failed. It is not counted.
+
+In these development runs sign-off set mutant 26 aside by rule, since it
+changes only a RAM's idle pins, unused reads or scan mode, and drew another,
+which the bench caught, so they read 29 of 30. The set-aside analysis does
+not always finish on this design, and a release counts 26 as a survivor
+(r15, r17).

@@ -52,6 +52,12 @@ held nets' 1.2 parasitics (``metal.global_route.*.rpt``):
 
 No fix was needed, so no further spare was taken.
 
+These readings time the changed nets by estimate and the held nets with
+1.2's parasitics, in a session whose held wiring is special metal, so the
+sign-off of the extracted layout is the real check. The FF library gives its
+XOR and XNOR cells no arc from A to Y, so the session's own hold at FF skips
+bit 0 of the count through the XOR spare, and only sign-off times it.
+
 What failed on the way
 ----------------------
 

@@ -145,3 +145,116 @@ the idle spares' pins take the timer's default activity. Mutants 7 and 26
 survive in the draw over all modules, so the release reads 28 of 30 and 18
 of 20 with the main bench, as r17 did. No drawn mutant fell in the 1.3
 logic. The memory timing and power are estimates.
+
+The bench checks the outcome that the interface note states for a stray
+response, not a fix of its limits. It injects no stray with SLVERR in
+traffic, which would set the flag of the wrong page. It cannot
+place a clear of ERROR bit 5 in the exact cycle of a stray, so it sweeps 32
+offsets around it and checks bit 5 against bit 2, which takes the same event
+on the same edge. The ring access after a core reset is likewise retried
+from the reset's release and not pinned to one cycle.
+
+Targets and results
+-------------------
+
+The release 1.3 column of the README's targets table in full, moved here
+when the README was shortened to the main figures. "As 1.1" and "as 1.2"
+name those releases' columns (runs r15 and r17).
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - release 1.3
+     - source
+   * - throughput, incompressible data
+     - at most 1,400 cycles a page
+     - 1,271 cycles a page
+     - bench run workload
+   * - core clock, setup, every mode and corner
+     - 900 MHz (1.111 ns)
+     - func +21.2 ps, mbist +14.3 ps, shift +289.5 ps (SS)
+     - sign-off slack
+   * - hold, every mode and corner
+     - no negative slack
+     - func and mbist +15.2 ps, shift +13.9 ps (FF)
+     - sign-off slack
+   * - SLVT share of cells
+     - at most 28%
+     - 0.5% (221 of 45,787 functional cells, the 18 spares in use included;
+       the 541 idle spare cells apart)
+     - own static check
+   * - flip-flops behind a clock gate
+     - at least 92%
+     - 98.3% of 9,311 (the new ERROR.AXI_STRAY flip-flop ungated; the 85 idle
+       spare flip-flops apart)
+     - own static check
+   * - utilization and outline
+     - 54% at 1.5:1, fixed at RTL freeze; die area 35,780 to 35,800 um2
+     - as 1.2: die 35,792.6 um2; 53.6% covered
+     - sign-off goals, own static check
+   * - cells
+     - 37,668 at synthesis, 45,646 on the layout (plan, Sizing)
+     - 46,328 on the layout, as 1.2, of which 18 spares are now in use; the
+       patched RTL synthesizes to 37,706
+     - sign-off frozen, runs/compare_bytes.rst
+   * - ECO: cells added, moved; nets routed again
+     - at most 200, none; at most 600 (the ECO's own limits, plan)
+     - as 1.1
+     - sign-off frozen and goals
+   * - spares: cells added; 1.1 cells moved, resized or removed; 1.1 nets
+       routed again
+     - 559 (the group table), none, none (plan)
+     - as 1.2; 18 of the 559 spares in use
+     - sign-off frozen and goals
+   * - idle and quarter-load power
+     - at most 15% and 40% of full load
+     - 5.3% and 35.9% (full 9.151 mW)
+     - own power check
+   * - static IR drop
+     - 3% per rail at 1.25 times peak-workload power, held as 2.4% at
+       peak-window power
+     - 2.00% VDD, 1.81% VSS at 66.28 mW
+     - sign-off ir
+   * - SRAM enables in the idle run
+     - all low
+     - 18 of 18 low
+     - own static check
+   * - clock trees
+     - insertion and skew reported
+     - largest insertion 424.9 ps, spread 88.9 ps; sign-off skew 32 ps
+     - own clock check, sign-off clocks
+   * - MBIST on the final netlist
+     - passes
+     - passes on both netlists, as in 1.2
+     - sign-off gatesim
+   * - scan
+     - chains shift on the final netlist
+     - 16 chains, longest 624; chain 1 grows from 610 to 611 stages with the
+       new flip-flop; the 85 idle spare flip-flops on no chain
+     - own scan check
+   * - testbench
+     - every run passes
+     - 12 of 12 runs of the 1.3 bench, which injects stray responses, on RTL
+       and the netlist
+     - sign-off bench and gatesim
+   * - coverage
+     - 90% of lines and branches
+     - 99.7% of lines, 99.1% of branches
+     - sign-off coverage, CI
+   * - mutants
+     - the specification's limits as sign-off holds them: 26 of 30 drawn
+       over all modules, 14 of 20 in control logic
+     - 28 of 30 and 18 of 20 with the main bench, as a release judges;
+       survivors 7 and 26
+     - sign-off mutants, CI
+   * - metal-only change: cells added, moved, resized or removed; nets
+       routed again
+     - none, fill included; at most 41 (plan)
+     - 0, 0, 0, 0; 41
+     - sign-off frozen and goals
+   * - DRC
+     - clean
+     - 0
+     - sign-off drc

@@ -168,3 +168,97 @@ activity. Mutants 7 and 26 survive in the draw, so the grade reads 28 of 30
 and 18 of 20 with the main bench, as 1.3 did. The plan's skew aim for the
 memory clocks is not met (r24). r21 to r23, which decided the settings, ran
 on a replaced build machine and were not repeated.
+
+Targets and results
+-------------------
+
+The release 1.4 column of the README's targets table in full, moved here
+when the README was shortened to the main figures. The grade's own clock
+target is 1 GHz (1.0 ns), and its bench runs at 0.999 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - release 1.4
+     - source
+   * - throughput, incompressible data
+     - at most 1,400 cycles a page
+     - 1,271 cycles a page at the 0.999 ns bench clock
+     - bench run workload
+   * - core clock, setup, every mode and corner
+     - 1 GHz (1.0 ns) for the grade, 900 MHz (1.111 ns) for the other
+       releases
+     - func +13.4 ps, mbist +13.4 ps, shift +268.2 ps (SS), at 1.0 ns
+     - sign-off slack
+   * - hold, every mode and corner
+     - no negative slack
+     - func, mbist and shift +6.5 ps (FF)
+     - sign-off slack
+   * - SLVT share of cells
+     - at most 28%
+     - 9.2% (4,269 of 46,269 functional cells; 3,435 LVT; the 559 idle spare
+       cells apart)
+     - own static check
+   * - flip-flops behind a clock gate
+     - at least 92%
+     - 98.3% of 9,311 (the 86 idle spare flip-flops apart)
+     - own static check
+   * - utilization and outline
+     - 54% at 1.5:1, fixed at RTL freeze; die area 35,780 to 35,800 um2
+     - 1.0's outline and pins: die 35,792.6 um2; 53.5% covered
+     - sign-off goals, own static check
+   * - cells
+     - 37,668 at synthesis, 45,646 on the layout (plan, Sizing)
+     - 37,995 at synthesis, 46,828 on the layout with the 559 spare-group
+       cells
+     - sign-off frozen, runs/compare_bytes.rst
+   * - spares: cells added
+     - 559 (the group table, plan)
+     - 559 in 43 groups, placed before the clock tree; all idle
+     - sign-off frozen and goals
+   * - idle and quarter-load power
+     - at most 15% and 40% of full load
+     - 6.5% and 36.8% (full 10.361 mW, bench at 0.999 ns)
+     - own power check
+   * - static IR drop
+     - 3% per rail at 1.25 times peak-workload power, held as 2.4% at
+       peak-window power
+     - 2.20% at 73.90 mW, 1.0's grid
+     - sign-off ir
+   * - SRAM enables in the idle run
+     - all low
+     - 18 of 18 low
+     - own static check
+   * - clock trees
+     - insertion and skew reported
+     - largest insertion 409.7 ps, spread 81.5 ps; sign-off skew 24 ps
+     - own clock check, sign-off clocks
+   * - MBIST on the final netlist
+     - passes
+     - passes on the final netlist (gatesim), and the planted stuck bit is
+       reported (faults)
+     - sign-off gatesim
+   * - scan
+     - chains shift on the final netlist
+     - 16 chains, longest 611; the 86 idle spare flip-flops on no chain
+     - own scan check
+   * - testbench
+     - every run passes
+     - 12 of 12 runs of the 1.3 bench at 0.999 ns, on RTL and the netlist
+     - sign-off bench and gatesim
+   * - coverage
+     - 90% of lines and branches
+     - 99.7% of lines, 99.1% of branches
+     - sign-off coverage, CI
+   * - mutants
+     - the specification's limits as sign-off holds them: 26 of 30 drawn
+       over all modules, 14 of 20 in control logic
+     - 28 of 30 and 18 of 20 with the main bench, as a release judges;
+       survivors 7 and 26
+     - sign-off mutants, CI
+   * - DRC
+     - clean
+     - 0
+     - sign-off drc
