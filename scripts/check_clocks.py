@@ -15,6 +15,8 @@ TREE = re.compile(r"^clocks: (\w+) sinks (\d+) root_fanout (\d+)(?: min_ps ([\d.
                   r"mean_ps ([\d.-]+))?$")
 UNTIMED = re.compile(r"^clocks: (\w+) untimed (\d+) falling (\d+)$")
 SKEW = re.compile(r"^\s*(-?[\d.]+) (setup|hold) skew$")
+PAIR = re.compile(r"^clocks: pair (\S+) read_late ([\d.-]+) read_early ([\d.-]+) write_late ([\d.-]+) "
+                  r"write_early ([\d.-]+)$")
 
 
 def corner_libraries(libraries, corner):
@@ -44,10 +46,14 @@ def session(args, corner, spef):
     unmatched = [line for line in lines if "not found" in line]
     if unmatched:
         raise RunError(f"{corner}: {len(unmatched)} names not found, such as {unmatched[0].strip()}")
-    trees, skews, clock = {}, {}, None
+    trees, skews, pairs, clock = {}, {}, {}, None
     for line in lines:
-        tree, skew, untimed = TREE.match(line), SKEW.match(line), UNTIMED.match(line)
-        if tree:
+        tree, skew, untimed, pair = TREE.match(line), SKEW.match(line), UNTIMED.match(line), PAIR.match(line)
+        if pair:
+            pairs[pair.group(1)] = [float(value) for value in pair.groups()[1:]]
+        elif line.startswith("clocks: pair ") and line.endswith(" untimed"):
+            raise RunError(f"{corner}: {line.split()[2]} has a clock pin without an arrival")
+        elif tree:
             trees[tree.group(1)] = tree.groups()[1:]
         elif untimed:
             skews[(untimed.group(1), "untimed")] = int(untimed.group(2))
@@ -58,7 +64,7 @@ def session(args, corner, spef):
             skews[(clock, skew.group(2))] = float(skew.group(1))
         elif line.startswith("clocks:") and "parasitics" not in line:
             raise RunError(f"{corner}: unparsed line: {line}")
-    return trees, skews
+    return trees, skews, pairs
 
 
 def main():
@@ -99,7 +105,7 @@ def main():
     for corner in spefs:
         if corner not in results:
             continue
-        trees, skews = results[corner]
+        trees, skews, _ = results[corner]
         for clock in CLOCKS:
             if clock not in trees:
                 failures.append(f"{clock} at {corner}: no figures")
@@ -123,6 +129,18 @@ def main():
             if setup is None or hold is None:
                 failures.append(f"{clock} at {corner}: no skew in the timer's report")
 
+    # The read and write clocks of a register file are reported, not bounded: the compressor's
+    # forwarding makes the result the same whichever edge comes first.
+    pairs = [(corner, name, figures) for corner in spefs if corner in results
+             for name, figures in sorted(results[corner][2].items())]
+    if pairs:
+        print(f"{'register file':<24} {'corner':<6} {'read ps':>8} {'write ps':>8} {'write-read late':>15} "
+              f"{'write-read early':>16} {'pair spread':>11}")
+    for corner, name, (read_late, read_early, write_late, write_early) in pairs:
+        late, early = write_late - read_late, write_early - read_early
+        print(f"{name:<24} {corner:<6} {read_late:>8.1f} {write_late:>8.1f} {late:>15.1f} {early:>16.1f} "
+              f"{max(abs(late), abs(early)):>11.1f}")
+
     for failure in failures:
         print(f"check_clocks: {failure}")
     mark = " (estimate)" if estimate else ""
@@ -130,8 +148,8 @@ def main():
         print(f"FAIL clocks: {len(failures)} problems{mark}")
         return 1
     spread = max(float(trees[clock][3]) - float(trees[clock][2])
-                 for trees, _ in results.values() for clock in CLOCKS)
-    insertion = max(float(trees[clock][3]) for trees, _ in results.values() for clock in CLOCKS)
+                 for trees, _, _ in results.values() for clock in CLOCKS)
+    insertion = max(float(trees[clock][3]) for trees, _, _ in results.values() for clock in CLOCKS)
     print(f"PASS clocks: largest insertion {insertion:.1f} ps, largest spread {spread:.1f} ps{mark}")
     return 0
 

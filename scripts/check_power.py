@@ -154,9 +154,20 @@ def main():
     parser.add_argument("--tcl", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "power.tcl"))
     parser.add_argument("--design", default="design.json", help="design description that names the bench")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--macro-max", action="append", default=[], metavar="WINDOW=MW",
+                        help="a bound on the memories' Liberty power in a window, an estimate on the kit's model")
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
     failures = []
+    macro_limits = {}
+    for item in args.macro_max:
+        name, _, value = item.partition("=")
+        if name not in [window[0] for window in WINDOWS]:
+            parser.error(f"--macro-max names no window: {item}")
+        try:
+            macro_limits[name] = float(value)
+        except ValueError:
+            parser.error(f"--macro-max needs WINDOW=MW: {item}")
     estimate = not args.spef
     netlist_name, spef_name = args.netlist, args.spef
     if args.spef and not os.path.isfile(args.spef):
@@ -225,6 +236,16 @@ def main():
                     failures.append(f"{name}/full is {ratios[name]:.1f}%, above {limit:.0f}%")
     if len(ratios) != len(TARGETS):
         failures.append("the ratios could not be computed")
+
+    # The memories' Liberty power rests on the kit's placeholder model, so each figure is an estimate.
+    for name, limit in macro_limits.items():
+        if name not in results:
+            failures.append(f"{name}: no memory power to hold to {limit:.1f} mW")
+            continue
+        figure = results[name]["macro_mw"]
+        print(f"check_power: {name} memories {figure:.3f} mW, estimate on the kit's model (at most {limit:.1f} mW)")
+        if figure > limit:
+            failures.append(f"{name}: memories {figure:.3f} mW, above {limit:.1f} mW")
 
     for failure in failures:
         print(f"check_power: {failure}")

@@ -73,3 +73,36 @@ foreach clock {clk_core clk_ring} {
 # SKEW AS THE TIMER SEES IT
 report_clock_skew -setup -digits 2
 report_clock_skew -hold -digits 2
+
+# MEMORY CLOCK PIN PAIRS
+# A register file with a read and a write clock pin: each pin's arrival, so that the spread of a
+# bank's pair can be reported. The timer gives no check between the two pins.
+set half_period [expr {[get_property [get_clocks clk_core] period] / 2.0}]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  if {[$inst findITerm rclk] eq "NULL" || [$inst findITerm wclk] eq "NULL"} continue
+  set figures {}
+  foreach pin {rclk wclk} {
+    set name "[$inst getName]/$pin"
+    set late [get_property [get_pins $name] arrival_max_rise]
+    set early [get_property [get_pins $name] arrival_min_rise]
+    if {![finite $late] || ![finite $early]} {
+      set late [get_property [get_pins $name] arrival_max_fall]
+      set early [get_property [get_pins $name] arrival_min_fall]
+      if {[finite $late] && [finite $early]} {
+        set late [expr {$late - $half_period}]
+        set early [expr {$early - $half_period}]
+      } else {
+        set late none
+        set early none
+      }
+    }
+    lappend figures $late $early
+  }
+  if {[lsearch $figures none] >= 0} {
+    puts "clocks: pair [$inst getName] untimed"
+    continue
+  }
+  puts [format "clocks: pair %s read_late %.2f read_early %.2f write_late %.2f write_early %.2f" \
+    [$inst getName] {*}$figures]
+}
