@@ -10,6 +10,7 @@ include tools/proofs.mk
 include tools/eco.mk
 include tools/spares.mk
 include tools/metal.mk
+include tools/power.mk
 
 # KIT
 FLOW_HOME ?= /opt/orfs/flow
@@ -169,14 +170,17 @@ route: $(ROUTE_DIR)/route.odb
 
 # ECO
 # The last setup, hold and slew misses are repaired on the routed design with extracted parasitics.
+# Release 1.5 repairs shift-mode hold in a stage of its own after this one (see RELEASE 1.5), so
+# there the ECO stage writes into a folder of its own.
 FINAL_DIR := $(BUILD)/final
+ECO_STAGE_DIR := $(if $(filter power,$(GRADE)),$(BUILD)/eco_stage,$(FINAL_DIR))
 
-$(FINAL_DIR)/inputs.sha: FORCE | $(ROUTE_DIR)/route.odb
+$(ECO_STAGE_DIR)/inputs.sha: FORCE | $(ROUTE_DIR)/route.odb
 	$(call stamp,$(ROUTE_DIR)/route.odb $(ROUTE_DIR)/route.spef $(FAST_LIBS) $(FLOW_SDC) flow/setup.tcl flow/pin_edges.tcl flow/eco.tcl tools/pnr_stage.tcl tools/tools.mk,$(LIBS) $(THREADS))
 
-$(FINAL_DIR)/final.odb: $(FINAL_DIR)/inputs.sha
-	$(call layout_stage,eco,$(FINAL_DIR),FLOW_INPUT_DB=$(ROUTE_DIR)/route.odb FLOW_SPEF=$(ROUTE_DIR)/route.spef FLOW_FAST_LIBS='$(FAST_LIBS)')
-	@cd $(FINAL_DIR) && paste eco.wns.rpt eco.tns.rpt eco.hold.rpt
+$(ECO_STAGE_DIR)/final.odb: $(ECO_STAGE_DIR)/inputs.sha
+	$(call layout_stage,eco,$(ECO_STAGE_DIR),FLOW_INPUT_DB=$(ROUTE_DIR)/route.odb FLOW_SPEF=$(ROUTE_DIR)/route.spef FLOW_FAST_LIBS='$(FAST_LIBS)')
+	@cd $(ECO_STAGE_DIR) && paste eco.wns.rpt eco.tns.rpt eco.hold.rpt
 
 eco: $(FINAL_DIR)/final.odb
 
@@ -305,17 +309,21 @@ SIGNOFF_VERDICT := $(BUILD)/signoff/$(TOP).verdict
 SIGNOFF_FLAGS ?=
 
 # Releases 1.0 to 1.3 are signed off one after the other. The 1.1 ECO starts from 1.0's sign-off
-# parasitics, 1.2 from the 1.1 layout and 1.3 from 1.2's. The 1.4 grade is a layout of its own, so it
-# is built and signed off beside that chain, with its log kept in $(BUILD)/signoff-1.4.log and
-# printed at the end; the sources that both read are made first. Each release is signed off even
-# when another fails, and the target fails if any does.
+# parasitics, 1.2 from the 1.1 layout and 1.3 from 1.2's. The 1.4 grade and release 1.5 are layouts
+# of their own, so each is built and signed off beside that chain, with its log kept in
+# $(BUILD)/signoff-1.4.log or $(BUILD)/signoff-1.5.log and printed at the end; the sources that they
+# read are made first. Each release is signed off even when another fails, and the target fails if
+# any does.
 .PHONY: signoff-1.0 signoff-1.1 signoff-1.3
 signoff:
-	$(MAKE) metal-sources grade-sources
+	$(MAKE) metal-sources grade-sources power-sources
 	$(MAKE) signoff-1.4 > $(BUILD)/signoff-1.4.log 2>&1 & grade=$$!; \
+	  $(MAKE) signoff-1.5 > $(BUILD)/signoff-1.5.log 2>&1 & power=$$!; \
 	  $(MAKE) signoff-1.0; first=$$?; $(MAKE) signoff-1.1; second=$$?; $(MAKE) signoff-1.2; third=$$?; \
-	  $(MAKE) signoff-1.3; fourth=$$?; wait $$grade; fifth=$$?; echo "signoff: release 1.4, from $(BUILD)/signoff-1.4.log:"; \
-	  cat $(BUILD)/signoff-1.4.log; test $$first -eq 0 -a $$second -eq 0 -a $$third -eq 0 -a $$fourth -eq 0 -a $$fifth -eq 0
+	  $(MAKE) signoff-1.3; fourth=$$?; wait $$grade; fifth=$$?; wait $$power; sixth=$$?; \
+	  echo "signoff: release 1.4, from $(BUILD)/signoff-1.4.log:"; cat $(BUILD)/signoff-1.4.log; \
+	  echo "signoff: release 1.5, from $(BUILD)/signoff-1.5.log:"; cat $(BUILD)/signoff-1.5.log; \
+	  test $$first -eq 0 -a $$second -eq 0 -a $$third -eq 0 -a $$fourth -eq 0 -a $$fifth -eq 0 -a $$sixth -eq 0
 
 # The inputs are stamped before the run and the stamp is kept only if both pass, so that an input
 # edited during the run leaves the stamp stale (see HANDOFF).
@@ -351,7 +359,7 @@ check-reset-x:
 check-power:
 	python3 scripts/check_power.py --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) --liberty $(LIBS) \
 	  $(if $(filter final,$(CHECK_STAGE)),--spef $(CHECK_SPEF_SS)) --simulator '$(NETLIST_SIMULATOR)' \
-	  --design $(CHECK_DESIGN) --work $(CHECK_WORK)/power
+	  --design $(CHECK_DESIGN) --work $(CHECK_WORK)/power $(CHECK_POWER_OPTIONS)
 
 check-static:
 	python3 scripts/check_static.py --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) --simulator '$(NETLIST_SIMULATOR)' \
@@ -360,6 +368,37 @@ check-static:
 check-clocks:
 	python3 scripts/check_clocks.py --def $(CHECK_DEF) --liberty $(LIBS) \
 	  $(if $(filter final,$(CHECK_STAGE)),--spef-ss $(CHECK_SPEF_SS) --spef-ff $(CHECK_SPEF_FF)) --work $(CHECK_WORK)/clocks
+
+# Release 1.5 adds bounds on the memories' Liberty power and the memory counts on its netlist: reads
+# in frozen cycles at quarter load, no memory clocked in the idle window, and each memory against
+# the 1.3 sources by window (plan, section Release 1.5 memory power).
+ifeq ($(GRADE),power)
+CHECK_POWER_OPTIONS := --macro-max quarter=10.0 --macro-max full=24.0
+MEMORY_WORK = $(CHECK_WORK)/memory
+.PHONY: check-memory
+checks: check-memory
+
+check-memory:
+	@mkdir -p $(MEMORY_WORK)
+	python3 scripts/memory_access.py --design $(MEMORY_REFERENCE_DESIGN) --simulator '$(NETLIST_SIMULATOR)' \
+	  --work $(MEMORY_WORK)/reference --json $(MEMORY_WORK)/reference.json > $(MEMORY_WORK)/reference.log 2>&1 \
+	  || { tail -n 5 $(MEMORY_WORK)/reference.log; exit 1; }
+	python3 scripts/memory_access.py --design $(CHECK_DESIGN) --netlist $(CHECK_NETLIST) --simulator '$(NETLIST_SIMULATOR)' \
+	  --work $(MEMORY_WORK)/netlist --json $(MEMORY_WORK)/netlist.json --compare $(MEMORY_WORK)/reference.json \
+	  --max-frozen-reads 0.15 --max-frozen-window quarter --closed-window idle
+
+# Every port of the 1.3 and 1.5 RTL in every bench run, cycle by cycle, once with the bench's
+# register-file model and once with a model that returns the new word of a row written at the same
+# edge on the 1.5 side, since the two clocks of a head bank may arrive in either order.
+.PHONY: check-ports
+checks: check-ports
+
+check-ports:
+	python3 scripts/port_compare.py --reference $(MEMORY_REFERENCE_DESIGN) --candidate $(CHECK_DESIGN) \
+	  --work $(CHECK_WORK)/ports/old_word --jobs 2
+	python3 scripts/port_compare.py --reference $(MEMORY_REFERENCE_DESIGN) --candidate $(CHECK_DESIGN) \
+	  --work $(CHECK_WORK)/ports/new_word --jobs 2 --candidate-regfile tests/netlist/fakeregfile_new_word.v
+endif
 
 # EQUIVALENCE
 EQUIVALENCE_DIR = $(realpath $(BUILD))/equivalence
@@ -403,7 +442,15 @@ test-model-eco: eco-sources
 bench-eco: eco-sources
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/bench-eco
 
-ci: test-model bench test-model-eco bench-eco test-model-metal bench-metal ci-flow bench-1.4 ci-flow-1.4
+# The flow steps of 1.0, the grade and release 1.5 are independent, so CI runs them side by side,
+# each with its log in $(BUILD)/ci-flow-RELEASE.log, printed at the end.
+ci: test-model bench test-model-eco bench-eco test-model-metal bench-metal
+	$(MAKE) ci-flow > $(BUILD)/ci-flow-1.0.log 2>&1 & first=$$!; \
+	  { $(MAKE) bench-1.4 && $(MAKE) ci-flow-1.4; } > $(BUILD)/ci-flow-1.4.log 2>&1 & second=$$!; \
+	  { $(MAKE) bench-1.5 && $(MAKE) ci-flow-1.5; } > $(BUILD)/ci-flow-1.5.log 2>&1 & third=$$!; \
+	  wait $$first; one=$$?; wait $$second; two=$$?; wait $$third; three=$$?; \
+	  for release in 1.0 1.4 1.5; do echo "ci: $$release, from $(BUILD)/ci-flow-$$release.log:"; \
+	  cat $(BUILD)/ci-flow-$$release.log; done; test $$one -eq 0 -a $$two -eq 0 -a $$three -eq 0
 
 # SIGN-OFF STAMPS
 SIGNOFF_DONE := $(BUILD)/signoff/$(TOP).done
@@ -413,7 +460,7 @@ SIGNOFF_VERSION := $(shell signoff --version 2>/dev/null)
 # configuration names, with the project's own checks that the sign-off target runs as well.
 SIGNOFF_CHECK_FILES = tools/checks.mk tools/netlist_sim.py $(wildcard scripts/check_*.py) scripts/netlist.py \
   scripts/netlist_run.py scripts/cell_models.py scripts/saif.py scripts/power.tcl scripts/static.tcl \
-  scripts/clock_tree.tcl $(wildcard tests/netlist/*) $(FINAL_DIR)/final.v
+  scripts/clock_tree.tcl scripts/memory_access.py $(wildcard tests/netlist/*) $(FINAL_DIR)/final.v
 signoff_inputs = python3 scripts/signoff_inputs.py --config $(SIGNOFF_CONFIG) --also $(SIGNOFF_CHECK_FILES) \
   --setting '$(SIGNOFF_VERSION) $(filter-out --record,$(SIGNOFF_FLAGS))'
 eco_signoff_inputs = python3 scripts/signoff_inputs.py --config $(ECO_SIGNOFF_CONFIG) \
@@ -668,7 +715,7 @@ metal-plan: $(METAL_PLAN)
 # the netlist, the checks and the extracted timing.
 METAL_FINAL_DIR := $(METAL_DIR)/final
 
-$(METAL_FINAL_DIR)/inputs.sha: FORCE | $(METAL_PLAN) $(TECH_LEF) $(FAST_LIBS)
+$(METAL_FINAL_DIR)/inputs.sha: FORCE | $(METAL_PLAN) $(SPARES_FINAL_DIR)/final.spef $(TECH_LEF) $(FAST_LIBS)
 	$(call stamp,$(SPARES_FINAL_DIR)/final.def $(SPARES_FINAL_DIR)/final.spef scripts/spef_without.py $(METAL_PLAN) $(LAYOUT_LEFS) $(FAST_LIBS) $(FLOW_SDC) flow/metal.tcl flow/metal_hold.tcl flow/metal_edits.tcl flow/metal_route.tcl flow/spares_db.tcl flow/spares_timing.tcl flow/setup.tcl flow/spare_constraints.tcl scripts/metal_splice.py tools/pnr_stage.tcl tools/tools.mk tools/metal.mk tools/spares.mk,$(LIBS) $(THREADS))
 
 $(METAL_FINAL_DIR)/final.odb: $(METAL_FINAL_DIR)/inputs.sha
@@ -912,10 +959,131 @@ ci-flow-1.4: grade-sources
 	+$(GRADE_MAKE) early
 	+$(GRADE_MAKE) check-floorplan
 
+# RELEASE 1.5: MEMORY CLOCK POWER AT PART LOAD
+# Release 1.5 is a new layout of the 1.3 function at 900 MHz, with one RTL patch (eco/power/) that
+# gives each head register file a clock gate per clock pin and drops the memory reads that a frozen
+# compressor repeats. Its sources are 1.3's copy with that patch on top. It is laid out by 1.0's
+# rules in a make run of its own, with the grade's settings mechanism: 1.0's pin table, and spare
+# groups of 1.2's kinds fixed before the clock tree. The head banks' clock gates are then placed at
+# their macros' clock pins. It pins four threads, so that it can run beside the 900 MHz chain and
+# the grade.
+POWER_DIR := $(BUILD)/power
+POWER_SRC := $(POWER_DIR)/src
+POWER_PATCHES := $(METAL_PATCHES) $(sort $(wildcard eco/power/*.patch))
+POWER_THREADS := 4
+POWER_SIGNOFF_CONFIG := signoff/$(TOP)_power.toml
+POWER_LIMITS := signoff/$(TOP)_power.limits.toml
+POWER_GATES_DIR := $(if $(filter power,$(GRADE)),$(BUILD),$(POWER_DIR))/place_gates
+POWER_MAKE = $(MAKE) --no-print-directory BUILD=$(POWER_DIR) GRADE=power RTL_LIST=$(POWER_SRC)/rtl/files.f \
+  THREADS=$(POWER_THREADS) SIGNOFF_CONFIG=$(POWER_SIGNOFF_CONFIG) LIMITS=$(POWER_LIMITS) \
+  CHECK_DESIGN=$(POWER_SRC)/design.json MEMORY_REFERENCE_DESIGN=$(METAL_SRC)/design.json \
+  CTS_INPUT_DB=$(POWER_GATES_DIR)/place_gates.odb \
+  FLOW_SETTINGS=flow/power_900mhz.tcl FLOW_SETTINGS_FILES=views/plover_spw_pins.csv
+
+$(POWER_SRC)/inputs.sha: FORCE
+	$(call stamp,$(POWER_PATCHES) $(ECO_BASE_FILES) scripts/eco_sources.py,)
+
+$(POWER_SRC)/design.json: $(POWER_SRC)/inputs.sha
+	python3 scripts/eco_sources.py --out $(POWER_SRC) $(POWER_PATCHES)
+
+.PHONY: power-sources signoff-1.5 bench-1.5 ci-flow-1.5 power-views-commit power-picture
+power-sources: $(POWER_SRC)/design.json
+
+# Any 1.0 layout target on release 1.5: make power-place, power-cts, power-route, power-eco,
+# power-gds, power-views, power-equivalence, power-early, power-check-floorplan, power-checks.
+power-%: power-sources
+	+$(POWER_MAKE) $*
+
+# The head banks' clock gates, one for each clock pin since release 1.5, move next to their pins
+# after the spare groups are fixed, so that each gate's clock net to the macro is short.
+ifeq ($(GRADE),power)
+$(POWER_GATES_DIR)/inputs.sha: FORCE | $(GRADE_SPARES_DIR)/place_spares.odb
+	$(call stamp,$(GRADE_SPARES_DIR)/place_spares.odb $(FLOW_SDC) flow/setup.tcl flow/place_gates.tcl tools/pnr_stage.tcl tools/tools.mk tools/power.mk,$(LIBS) $(THREADS))
+
+$(POWER_GATES_DIR)/place_gates.odb: $(POWER_GATES_DIR)/inputs.sha
+	$(call layout_stage,place_gates,$(POWER_GATES_DIR),FLOW_INPUT_DB=$(GRADE_SPARES_DIR)/place_spares.odb)
+	@grep -h '^place_gates:' $(POWER_GATES_DIR)/place_gates.log
+endif
+
+# The baseline of release 1.5 (plan, section Release 1.5 memory power): the own power check in
+# every window on the 1.3 database with sign-off's parasitics, and the memory counts on the 1.3
+# netlist with the power that the memories' Liberty gives them.
+BASELINE_DIR := $(BUILD)/baseline
+.PHONY: power-baseline
+power-baseline: $(METAL_FINAL_DIR)/final.gds
+	@rm -rf $(BASELINE_DIR) && mkdir -p $(BASELINE_DIR)
+	signoff run $(METAL_SIGNOFF_CONFIG) --only parasitics -j $(THREADS) --out $(BASELINE_DIR)/signoff \
+	  > $(BASELINE_DIR)/signoff.log 2>&1; test -s $(BASELINE_DIR)/signoff/parasitics/SS.spef \
+	  || { tail -n 20 $(BASELINE_DIR)/signoff.log; exit 1; }
+	$(MAKE) --no-print-directory check-power $(METAL_CHECKS) CHECK_SPEF_SS=$(BASELINE_DIR)/signoff/parasitics/SS.spef \
+	  CHECK_WORK=$(BASELINE_DIR)/checks > $(BASELINE_DIR)/power_1.3.log 2>&1 || { cat $(BASELINE_DIR)/power_1.3.log; exit 1; }
+	python3 scripts/memory_access.py --design $(METAL_SRC)/design.json --netlist $(METAL_FINAL_DIR)/final.v \
+	  --simulator '$(NETLIST_SIMULATOR)' --work $(BASELINE_DIR)/memory --json $(BASELINE_DIR)/memory_1.3.json \
+	  --macro-power-log $(BASELINE_DIR)/power_1.3.log > $(BASELINE_DIR)/memory_1.3.txt 2>&1 \
+	  || { cat $(BASELINE_DIR)/memory_1.3.txt; exit 1; }
+	@grep -v '^make' $(BASELINE_DIR)/power_1.3.log
+	@cat $(BASELINE_DIR)/memory_1.3.txt
+
+# The access count of release 1.5 on the RTL, 1.3's sources against 1.5's, by memory and window
+ACCESS_DIR := $(POWER_DIR)/access
+.PHONY: power-access
+power-access: metal-sources power-sources
+	@mkdir -p $(ACCESS_DIR)
+	python3 scripts/memory_access.py --design $(METAL_SRC)/design.json --simulator '$(NETLIST_SIMULATOR)' \
+	  --work $(ACCESS_DIR)/1.3 --json $(ACCESS_DIR)/1.3.json > $(ACCESS_DIR)/1.3.txt 2>&1 || { cat $(ACCESS_DIR)/1.3.txt; exit 1; }
+	python3 scripts/memory_access.py --design $(POWER_SRC)/design.json --simulator '$(NETLIST_SIMULATOR)' \
+	  --work $(ACCESS_DIR)/1.5 --json $(ACCESS_DIR)/1.5.json --compare $(ACCESS_DIR)/1.3.json \
+	  --max-frozen-reads 0.15 --max-frozen-window quarter --closed-window idle > $(ACCESS_DIR)/1.5.txt 2>&1 \
+	  || { cat $(ACCESS_DIR)/1.5.txt; exit 1; }
+	@cat $(ACCESS_DIR)/1.3.txt $(ACCESS_DIR)/1.5.txt
+
+# Shift-mode hold on the routed layout of release 1.5. The layout stages hold scan_en at 0, so none
+# of them times scan_en to the SE pins, and in the first 1.5 layout one such path missed hold at
+# sign-off (run r27). The stage reads the ECO stage's layout with the shift mode's constraints.
+ifeq ($(GRADE),power)
+$(FINAL_DIR)/inputs.sha: FORCE | $(ECO_STAGE_DIR)/final.odb
+	$(call stamp,$(ECO_STAGE_DIR)/final.odb $(ECO_STAGE_DIR)/final.spef $(FAST_LIBS) $(call sdc_files,shift) flow/setup.tcl flow/pin_edges.tcl flow/shift_hold.tcl tools/pnr_stage.tcl tools/tools.mk tools/power.mk,$(LIBS) $(THREADS))
+
+$(FINAL_DIR)/final.odb: $(FINAL_DIR)/inputs.sha
+	$(call layout_stage,shift_hold,$(FINAL_DIR),FLOW_INPUT_DB=$(ECO_STAGE_DIR)/final.odb FLOW_SPEF=$(ECO_STAGE_DIR)/final.spef FLOW_FAST_LIBS='$(FAST_LIBS)' FLOW_SDC='$(call sdc_files,shift)')
+	@grep -h '^shift_hold:' $(FINAL_DIR)/shift_hold.log
+	@cd $(FINAL_DIR) && paste before.hold.rpt shift_hold.hold.rpt
+endif
+
+# Sign-off of release 1.5: 1.0's sign-off rule in its own folder, with its configuration, and the
+# own checks on its netlist with the memory counts beside them.
+signoff-1.5: metal-sources power-sources
+	+$(POWER_MAKE) signoff-1.0 SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'
+
+# Its timing models are committed apart in views/power. Its LEF abstract and pin table must equal
+# 1.0's committed ones.
+power-views-commit: power-sources
+	+$(POWER_MAKE) views
+	mkdir -p views/power
+	cp $(POWER_DIR)/views/$(TOP)_*.lib views/power/
+
+power-picture: power-sources
+	+$(POWER_MAKE) eco
+	rm -f runs/power.png
+	PICTURE_DEF=$(POWER_DIR)/final/final.def PICTURE_PNG=runs/power.png PICTURE_ROUTING=1 QT_QPA_PLATFORM=offscreen \
+	  klayout -zz -r scripts/picture.py > $(POWER_DIR)/picture.log 2>&1
+	test -s runs/power.png
+
+# Release 1.5's lock, design and bench, and its flow through global placement with the equivalence
+# proof, the early sign-off and the floorplan check
+bench-1.5: power-sources
+	signoff run $(POWER_SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/bench-1.5
+
+ci-flow-1.5: power-sources
+	+$(POWER_MAKE) place
+	+$(POWER_MAKE) equivalence
+	+$(POWER_MAKE) early
+	+$(POWER_MAKE) check-floorplan
+
 # HANDOFF
 # Views for the chip's integration, from a signed-off database: release 1.3's by default, and
-# 1.0's, 1.1's or 1.2's with RELEASE=1.0, 1.1 or 1.2. The sign-off target stamps the content of its inputs
-# when it passes, and the hand-off runs it again only when that stamp is missing or differs from
+# another release's with RELEASE=1.0, 1.1, 1.2, 1.4 or 1.5. The sign-off target stamps the content of
+# its inputs when it passes, and the hand-off runs it again only when that stamp is missing or differs from
 # the inputs as they are now.
 RELEASE ?= 1.3
 ifeq ($(RELEASE),1.0)
@@ -963,15 +1131,20 @@ HANDOFF_VIEW_FILES = $(metal-views_FILES)
 HANDOFF_CHECKS := $(METAL_DIR)/checks
 HANDOFF_DIR := $(BUILD)/handoff
 else ifeq ($(RELEASE),1.4)
-# The grade is handed off by 1.0's rules in its own folder, into build/handoff-1.4.
-HANDOFF_FORWARD := 1
+# The grade and release 1.5 are handed off by 1.0's rules in their own folders, into
+# build/handoff-1.4 and build/handoff-1.5.
+HANDOFF_FORWARD = $(GRADE_MAKE)
+HANDOFF_SOURCES := grade-sources
+else ifeq ($(RELEASE),1.5)
+HANDOFF_FORWARD = $(POWER_MAKE)
+HANDOFF_SOURCES := power-sources
 else
-$(error RELEASE must be 1.0, 1.1, 1.2, 1.3 or 1.4)
+$(error RELEASE must be 1.0, 1.1, 1.2, 1.3, 1.4 or 1.5)
 endif
-ifdef HANDOFF_FORWARD
+ifdef HANDOFF_SOURCES
 .PHONY: handoff
-handoff: grade-sources
-	+$(GRADE_MAKE) handoff RELEASE=1.0 HANDOFF_OUT=$(BUILD)/handoff-1.4
+handoff: $(HANDOFF_SOURCES)
+	+$(HANDOFF_FORWARD) handoff RELEASE=1.0 HANDOFF_OUT=$(BUILD)/handoff-$(RELEASE)
 else
 HANDOFF_WORK := $(HANDOFF_DIR)_work
 HANDOFF_MODES := func shift mbist
