@@ -72,9 +72,9 @@ export FLOW_THREADS := $(THREADS)
 # rewritten only when that content changes, so a touched but unchanged file redoes nothing.
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) $(FLOW_SETTINGS) $(FLOW_SETTINGS_FILES) > $@.new
-	@{ echo '$(2)'; echo '$(TOOL_VERSIONS)'; $(if $(CORE_PERIOD_PS),echo 'CORE_PERIOD_PS=$(CORE_PERIOD_PS)';) } >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(1) $(FLOW_SETTINGS) $(FLOW_SETTINGS_FILES) > $@.new.$$$$
+	@{ echo '$(2)'; echo '$(TOOL_VERSIONS)'; $(if $(CORE_PERIOD_PS),echo 'CORE_PERIOD_PS=$(CORE_PERIOD_PS)';) } >> $@.new.$$$$
+	@if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 .PHONY: FORCE density mutant-proofs eco-picture test-model-eco bench-eco all synth floorplan pdn place cts route eco gds signoff equivalence early check-floorplan ci-flow picture route-picture clean test-model bench ci
@@ -442,15 +442,24 @@ test-model-eco: eco-sources
 bench-eco: eco-sources
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/bench-eco
 
-# The flow steps of 1.0, the grade and release 1.5 are independent, so CI runs them side by side,
-# each with its log in $(BUILD)/ci-flow-RELEASE.log, printed at the end.
-ci: test-model bench test-model-eco bench-eco test-model-metal bench-metal
-	$(MAKE) ci-flow > $(BUILD)/ci-flow-1.0.log 2>&1 & first=$$!; \
-	  { $(MAKE) bench-1.4 && $(MAKE) ci-flow-1.4; } > $(BUILD)/ci-flow-1.4.log 2>&1 & second=$$!; \
-	  { $(MAKE) bench-1.5 && $(MAKE) ci-flow-1.5; } > $(BUILD)/ci-flow-1.5.log 2>&1 & third=$$!; \
-	  wait $$first; one=$$?; wait $$second; two=$$?; wait $$third; three=$$?; \
-	  for release in 1.0 1.4 1.5; do echo "ci: $$release, from $(BUILD)/ci-flow-$$release.log:"; \
-	  cat $(BUILD)/ci-flow-$$release.log; done; test $$one -eq 0 -a $$two -eq 0 -a $$three -eq 0
+# The benches of 1.0, 1.1 and 1.3 and the flow steps of 1.0, the grade and release 1.5 are
+# independent, so CI runs them side by side once the patched sources are made, each with its log in
+# $(BUILD)/ci-NAME.log, printed at the end.
+CI_PARTS := bench-1.0 bench-1.1 bench-1.3 flow-1.0 flow-1.4 flow-1.5
+ci_bench-1.0 := test-model bench
+ci_bench-1.1 := test-model-eco bench-eco
+ci_bench-1.3 := test-model-metal bench-metal
+ci_flow-1.0 := ci-flow
+ci_flow-1.4 := bench-1.4 ci-flow-1.4
+ci_flow-1.5 := bench-1.5 ci-flow-1.5
+
+ci:
+	$(MAKE) eco-sources metal-sources grade-sources power-sources
+	@mkdir -p $(BUILD)
+	$(foreach part,$(CI_PARTS),$(MAKE) $(ci_$(part)) > $(BUILD)/ci-$(part).log 2>&1 & pid_$(subst .,_,$(subst -,_,$(part)))=$$!;) \
+	  failed=""; $(foreach part,$(CI_PARTS),wait $$pid_$(subst .,_,$(subst -,_,$(part))) || failed="$$failed $(part)";) \
+	  for part in $(CI_PARTS); do echo "ci: $$part, from $(BUILD)/ci-$$part.log:"; cat $(BUILD)/ci-$$part.log; done; \
+	  if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi
 
 # SIGN-OFF STAMPS
 SIGNOFF_DONE := $(BUILD)/signoff/$(TOP).done
