@@ -72,9 +72,9 @@ export FLOW_THREADS := $(THREADS)
 # rewritten only when that content changes, so a touched but unchanged file redoes nothing.
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) $(FLOW_SETTINGS) $(FLOW_SETTINGS_FILES) > $@.new.$$$$
-	@{ echo '$(2)'; echo '$(TOOL_VERSIONS)'; $(if $(CORE_PERIOD_PS),echo 'CORE_PERIOD_PS=$(CORE_PERIOD_PS)';) } >> $@.new.$$$$
-	@if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
+	@new=$@.new.$$$$; sha256sum $(1) $(FLOW_SETTINGS) $(FLOW_SETTINGS_FILES) > $$new \
+	  && { echo '$(2)'; echo '$(TOOL_VERSIONS)'; $(if $(CORE_PERIOD_PS),echo 'CORE_PERIOD_PS=$(CORE_PERIOD_PS)';) } >> $$new \
+	  && if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 .PHONY: FORCE density mutant-proofs eco-picture test-model-eco bench-eco all synth floorplan pdn place cts route eco gds signoff equivalence early check-floorplan ci-flow picture route-picture clean test-model bench ci
