@@ -475,3 +475,95 @@ page and the die-area goal in the grade's limits; the memory estimates scaled
 by 10/9 and rounded up; the 240 ps read and the 50 ps address hold; the
 leakage figures per cell; 11,000 SLVT cells under the 28% cap; the macro
 area; and no other target relaxed.
+
+Release 1.5 change review
+-------------------------
+
+Release 1.5 lays out the 1.3 function again at 900 MHz with one RTL patch
+that cuts the memories' clock activity (plan, section Release 1.5 memory
+power). The change was reviewed from the requirements, the plan's Release 1.5
+section and the kit's register-file and 256x128 Liberty files, with cases
+worked through by hand. No RTL was read and no flow or simulation was run in
+that review, so the access counts themselves were left to the count script.
+P1 to P4 are its findings; the last column gives what was run for each and
+its result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - P1
+     - A group in C3 writes head bank 2, row 17, slot 1 while the next group
+       in C2 reads that row. With two gates a part whose write clock leads
+       returns the new word where 1.3 returned the old one. If the forwarding
+       missed such a case, the pages would differ, yet the bench would not
+       see it (a miss costs compression only), equivalence treats the macro
+       as a black box, timing has no arc between the clocks, and in RTL both
+       gated clocks rise in one time step.
+     - medium
+     - The forwarding is shown complete from the RTL (plan, section Release
+       1.5 memory power, Read during write): it replaces every written slot
+       that a granted lane reads, and an ungranted lane's value is never used.
+       The port comparison of 1.3 and 1.5 runs a second time with a
+       register-file model that returns the new word, on the 1.5 side only.
+     - port comparison on every bench run, 12 of 12 equal with the bench's
+       model and 12 of 12 with the new-word model, 44,152 same-edge reads of
+       a written row taken by the new-word model; seen to fail (10 of 12
+       runs) on a copy with one enable changed (r26; the own check
+       ``check-ports`` of each 1.5 sign-off repeats both comparisons)
+   * - P2
+     - The kit's Liberty charges 1.345 pJ on every clock edge of every macro,
+       whatever it does, so the split saves power only under that
+       placeholder model. Under the specification's full-access figures it
+       saves nothing and the dropped repeats about 1.3 mW.
+     - medium
+     - The counts of gate-open cycles, reads and writes by memory and window
+       are the primary result, with a target on frozen-cycle reads. Every
+       memory power figure is marked as an estimate, and the saving is also
+       quoted under the specification's figures.
+     - access count on the 1.3 and 1.5 sources (``make power-access``, r26):
+       frozen head and chain reads 1.127 to 0.003 a cycle at quarter load
+       (at most 0.15); full-access figures 6.55 to 5.16 mW at quarter load,
+       15.04 to 14.55 mW at peak, the split itself saving nothing there. Own
+       checks on the 1.5 netlist with the sign-off parasitics (r28): frozen
+       reads 0.003 a cycle at quarter load, no memory clocked idle, the
+       memories' Liberty power 8.51 mW at quarter load (at most 10.0) and
+       21.57 mW at peak (at most 24.0), estimates on the kit's model
+   * - P3
+     - The plan first bounded a bank's two gates within 10 ps. If the
+       forwarding is complete the result does not depend on which edge
+       leads, and if it were not, both orders would still occur within
+       10 ps. The Liberty has no arc between the two clocks, so timing would
+       never report the figure.
+     - low
+     - The bound is dropped. The own clock check reports each pair's spread
+       at SS and FF, and the forwarding argument is recorded.
+     - own clock check on the 1.5 layout with the sign-off parasitics (r28):
+       each head bank's write clock against its read clock within -1.5 to
+       +2.6 ps of late arrival at SS and -0.3 to +1.1 ps at FF; the largest
+       pair spread 4.2 ps at SS and 1.9 ps at FF
+   * - P4
+     - The baseline was quoted as 26.6 mW (1.0's own power check, run r12)
+       in one place and 27.1 mW (sign-off's own window) in another, and the
+       26.6 mW was labelled 1.3's.
+     - low
+     - The own power check runs again on the 1.3 database for every window
+       and gives the one baseline, with its run. Sign-off's figure is named
+       as sign-off's.
+     - own power check on the 1.3 database with sign-off's parasitics
+       (``make power-baseline``, r26): memories 26.604 mW at peak, 13.842 mW
+       at quarter load, 1.805 mW idle; standard cells 9.151, 3.289 and
+       0.486 mW. Sign-off's own peak window of the 1.3 database reads 27.1 mW
+       of memory Liberty power (its 66.28 mW with the 30.0 mW of estimates).
+
+The review found these to hold: the Liberty arithmetic (2.69 pJ a cycle,
+2.42 mW a pin, 1.80 mW of leakage), the head counts and the estimates, and the
+repeat rule worked through an advance with a same-row collision, a long
+freeze, a row-assembler write, an extension and restart, core and ring reset
+during a freeze, MBIST entry and exit, scan and a page start, since only an
+advance writes the head and chain banks.

@@ -866,3 +866,203 @@ SS, hold +6.5 ps at FF; the worst setup path is ``col_valid`` to the enable of
 ``u_col_in.u_cg_b`` (720 ps outside, three cells, an LVT clock gate). IR drop
 2.20% at 73.9 mW of peak-window power, the grid unchanged (F4). The figures
 of the release are those of run r25 (README, Targets and results).
+
+Release 1.5 memory power
+------------------------
+
+Release 1.5 lays out the 1.3 function again at 900 MHz with one RTL patch that
+cuts the memories' clock activity, in the 1.0 outline with 1.0's pins, pin
+order and LEF abstract, so that it takes 1.3's place on the card. Nothing seen
+at a port changes in any cycle. 1.0 to 1.4 keep their sources, scripts and
+layouts. The limits are the 900 MHz limits of the block with a goal on
+sign-off's peak-window power of at most 63.5 mW.
+
+Access count
+~~~~~~~~~~~~
+
+``scripts/memory_access.py`` runs the bench's workload, quarter and idle tests
+and counts, over each FIGURE window, every memory's clock-pin cycles, reads
+and writes. For the head and chain banks it splits the reads into those of
+advancing cycles and those of frozen cycles, and counts the frozen reads that
+fall in the first frozen cycle after an advance. Its probes are bound to the
+macro models and to the clock-gate cell, so it runs on RTL and on a netlist
+alike; "advancing" is the compressor's pipe gate enable at the edge. Power is
+derived from the memories' Liberty: 1.345 pJ on each clock edge (2.69 pJ a
+cycle, 2.421 mW at 1.111 ns if a pin runs every cycle), 0.013 pJ a toggle on
+an input pin and 0.129 mW of leakage a macro. The specification's full-access
+figures (3, 2 and 1.5 mW, a head bank's full access taken as one read and one
+write a cycle) are quoted beside them.
+
+On the 1.3 sources (``make power-access``, run r26), a cycle at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - window, cycles, advancing
+     - memory clock-pin cycles
+     - head: open, pin cycles
+     - head reads: advancing, frozen, first frozen
+     - head writes
+     - chain reads: advancing, frozen, first frozen
+     - chain writes
+   * - quarter, 17,176, 23.0%
+     - 4.958
+     - 1.423, 2.846
+     - 0.558, 0.684, 0.121
+     - 0.524
+     - 0.231, 0.444, 0.041
+     - 0.205
+   * - peak, 5,732, 69.7%
+     - 10.201
+     - 2.727, 5.453
+     - 1.765, 0.389, 0.389
+     - 1.700
+     - 0.657, 0.106, 0.106
+     - 0.647
+   * - idle, 4,000, none
+     - 0
+     - 0, 0
+     - 0, 0, 0
+     - 0
+     - 0, 0, 0
+     - 0
+
+Head and chain reads in frozen cycles come to 1.127 a cycle at quarter load
+and 0.495 at peak. The idle window opens no memory.
+
+The count is 1.7 to 1.9% above the plan's figures at quarter load (4.958
+against 4.87 clock-pin cycles, 1.127 against 1.11 frozen reads) and 0.4 to
+0.6% above them at peak (10.201 against 10.14). The offset is the same for
+every kind of access, and the counts are identical on the 1.0 and the 1.3
+RTL, on the 1.0 routed and final netlists and at a 1.0 ns clock. A common
+factor points at the cycle count that the figures were divided by: the plan's
+figures fit about 17,480 quarter-load cycles, against the window's 19,082.9 ns
+at 1.111 ns, which is 17,176. The change is set from this count.
+
+The same count gives the memories' Liberty power. The own power check on the
+1.3 database with sign-off's parasitics (``make power-baseline``, run r26) is
+the one baseline of this release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - own power check, memories (mW)
+     - derived: clock pins, input pins, leakage (mW)
+     - derived, bus pins left out (mW)
+     - full-access figures (mW)
+     - own power check, standard cells (mW)
+   * - peak
+     - 26.604
+     - 24.698, 2.883, 1.805
+     - 26.607
+     - 15.042
+     - 9.151
+   * - quarter
+     - 13.842
+     - 12.004, 0.939, 1.805
+     - 13.842
+     - 6.552
+     - 3.289
+   * - idle
+     - 1.805
+     - 0, 0, 1.805
+     - 1.805
+     - 0
+     - 0.486
+
+The own power check agrees with the derivation once the bus pins (address,
+data and mask) are left out: its timer counts the internal energy of the
+clock pins, the single-bit inputs and the leakage, but not that of the macros'
+bus pins, 2.78 mW at peak and 0.91 mW at quarter load. Every memory power
+figure in this section rests on the kit's placeholder Liberty, which charges
+a full clock edge on a port that does nothing, and is an estimate. Sign-off's
+own peak window reads 66.28 mW for 1.3, with 30.0 mW of the specification's
+memory estimates added.
+
+The change
+~~~~~~~~~~
+
+Two causes stand out in the count.
+
+1. Each head register file has a read and a write clock, and its wrapper
+   drove both from one gate, so a cycle with a read or a write clocked both
+   pins: 2.846 pin cycles a cycle at quarter load for 1.082 reads and 0.524
+   writes.
+2. A frozen compressor cycle read the held group's head and chain rows again:
+   0.684 head and 0.444 chain reads a cycle at quarter load, of which only
+   0.121 and 0.041 fall in the first frozen cycle after an advance.
+
+The patch (``eco/power/rtl.patch``, applied after 1.1's and 1.3's by ``make
+power-sources``) changes two files.
+
+* ``spw_rf_128x64``: one clock gate for the read clock (a read, MBIST or
+  reset) and one for the write clock (a write, MBIST or reset). The MBIST
+  compare flip-flops move to the read clock.
+* ``spw_lz``: a frozen cycle reads a head bank only where the advance before
+  it wrote the row that the held group read (four flip-flops, ``head_stale``,
+  set at such an advance and cleared at the next edge), and never reads a
+  chain bank. A group never reads the chain bank that its own insertion
+  writes, and no write reaches a head or chain bank while the pipeline is
+  frozen, so the macro's output holds the held group's word for the rest of
+  the freeze.
+
+No register of the register map, no state and no port changes, and ID stays
+0x53505703. The count showed no other unused access that the change would
+need: the copies' reads all serve a window, head or chain fetch or an
+extension step, and the transpose banks are untouched.
+
+Read during write
+~~~~~~~~~~~~~~~~~
+
+With two gates, the read and the write clock of a head bank can arrive in
+either order, and the Liberty has no arc between them. A read and a write of
+the same row at one edge then return the old or the new word, where the single
+gate always gave the old one. Only one case reads and writes a head bank at the
+same edge: the advance at which the group in C3 (G1) writes its insertions and
+the group in C2 (G2) reads its rows. CLEAR writes with no group valid, and
+MBIST never reads and writes in one cycle.
+
+* G1 writes slot ``hash[3:2]`` of row ``hash[10:4]`` of bank ``hash[1:0]``
+  for each of its granted lanes, under a mask of that slot alone, so the old
+  and the new word differ only in those slots.
+* A lane of G2 reads one slot, the one its own hash names. Its value is used
+  only if the lane is granted, and a granted lane reads its own row.
+* C2 compares each lane's whole 11-bit hash with every granted lane of G1
+  (``prev_hit``) when G1 inserts, and C3 then replaces the read slot with G1's
+  entry, the last such lane winning as in the write. A granted lane of G2 that
+  reads a written slot therefore never uses the macro's word.
+* An ungranted lane's value reaches only its offset in C6 and C7 (its length
+  is 0 there), and the select ignores an offset whose length is below 4. The
+  chain write takes ``16'hffff`` for an ungranted lane.
+
+The forwarding therefore covers every written slot, masked bits included, and
+the result does not depend on the order of the two clock edges. The bench
+cannot see a miss, since a miss costs compression only, so the port comparison
+runs a second time with a register-file model that returns the new word
+(``tests/netlist/fakeregfile_new_word.v``, 1.5 side only). Each bank keeps its
+two gates.
+
+Cases worked through
+~~~~~~~~~~~~~~~~~~~~
+
+* Core or cold reset alone in a freeze: both head gates open while ``rst`` is
+  high, as the single gate did. ``abort`` clears the valid bits and
+  ``head_stale``, so the reads that 1.3 repeated in the reset cycle feed no
+  group, and CLEAR writes all 128 rows of each head bank through the write
+  clock alone before a group reads a row again.
+* Ring reset alone: it resets the ring node only. The compressor and its
+  memories do not see it.
+* MBIST entry and exit: ``mb_sel`` opens both head gates in every MBIST cycle,
+  so the macros are clocked as with one gate. The compare flip-flops on the
+  read clock are written at the first MBIST edge, two cycles before the first
+  compare, so what they held from functional reads is lost. At exit, MBIST's
+  head clear aborts the compressor, and the compare flip-flops are cleared at
+  their next read edge, after collection has ended.
+* Scan shift and capture: ``scan_en`` is the test enable of both new gates,
+  so every head clock runs in shift as before. In capture the gates follow
+  their enables as in functional mode, and ``head_stale`` is a scan flip-flop
+  like the rest.
+* Head clear and page start: CLEAR writes with the read clock closed. A page
+  starts after non-advancing cycles (GAP, IDLE, FILL), so ``head_stale`` is
+  low, and the first group of the page reads its rows at an advance.

@@ -236,3 +236,46 @@ a bad input, from the grade's build of r24:
 
 ``scripts/memory_clocks.tcl`` is a report with no bar, and was not run on a
 bad input.
+
+Release 1.5 checks
+------------------
+
+The scripts and guards of release 1.5 were each run once on a bad input
+(run r26 and r28, in ``build/access`` and ``build/compare``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - guard
+     - bad input
+     - result
+   * - ``scripts/memory_access.py``
+     - a copy of the 1.3 bench without the quarter FIGURE lines; a 256x64
+       Liberty without ``cell_leakage_power``; the 1.3 sources against
+       ``--max-frozen-reads 0.2``; the 1.3 sources with ``--closed-window
+       quarter``
+     - exit 1, ``quarter: the run printed no FIGURE quarter_start_ns and
+       quarter_end_ns``; exit 1, ``fakeram_256x64: no cell_leakage_power``
+       before any simulation; exit 1, ``quarter: 1.127 frozen reads a cycle,
+       above 0.2``; exit 1, 14 problems, such as ``quarter: u_transpose.u_bank1
+       clocked in 1952 pin cycles``
+   * - ``scripts/port_compare.py``
+     - a copy of the 1.3 sources with ``c2_valid`` for ``c2_insert`` in the
+       advancing term of ``head_ren``; an added output port; a missing
+       ``design.json``; mutation text that is not found; a register-file file
+       without the module; traces with a missing port, no end record, an
+       unreadable line or a value of the wrong width
+     - exit 1, 10 of 12 runs differ, the first at 2782.5 ns on
+       ``axi_awaddr`` in the quarter run (idle and pages did not catch it);
+       each other input stopped the script with its reason
+   * - ``tests/netlist/fakeregfile_new_word.v``
+     - a broken copy of the model in a directed test of four orderings of
+       the read and write clocks, masked bits included
+     - the directed test failed on the broken copy and passed on the model
+
+Not run on a bad input: the bound of ``check_power.py --macro-max`` (a run
+with a 5.0 mW bound was stopped when the build machine ran short of memory),
+the pair report of ``check_clocks.py`` (a report with no bar; its parser
+stops on a pair line it cannot read), and the guards of ``flow/place_gates.tcl``
+(eight gates expected) and ``flow/shift_hold.tcl`` (an endpoint still within
+the margin after eight rounds).
