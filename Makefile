@@ -442,12 +442,11 @@ test-model-eco: eco-sources
 bench-eco: eco-sources
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/bench-eco
 
-# The benches of 1.0 and 1.3 run one after the other, and beside them the bench of 1.1 and the flow
-# steps of 1.0, the grade and release 1.5, each part with its log in $(BUILD)/ci-NAME.log, printed at
-# the end. With one part for the three benches, that part took 26 minutes (run r29).
-CI_PARTS := benches bench-1.1 flow-1.0 flow-1.4 flow-1.5
-ci_benches := test-model bench test-model-metal bench-metal
-ci_bench-1.1 := test-model-eco bench-eco
+# The benches of 1.0, 1.1 and 1.3 run one after the other, and beside them the flow steps of 1.0, the
+# grade and release 1.5, each part with its log in $(BUILD)/ci-NAME.log, printed at the end. Three
+# mutant benches at once would hold three sign-off runs in memory beside the flows.
+CI_PARTS := benches flow-1.0 flow-1.4 flow-1.5
+ci_benches := test-model bench test-model-eco bench-eco test-model-metal bench-metal
 ci_flow-1.0 := ci-flow
 ci_flow-1.4 := bench-1.4 ci-flow-1.4
 ci_flow-1.5 := bench-1.5 ci-flow-1.5
