@@ -6,6 +6,56 @@ query-offload card's ASIC, once per query pipeline. These notes cover what the
 chip team must provide around it and what it must do with it. Ports, registers
 and formats are in the interface note (Plover-SPW interface).
 
+Release 1.5
+-----------
+
+Release 1.5 is the 1.3 function laid out again at 900 MHz with one RTL patch
+that cuts the memories' clock activity at part load, in the 1.0 outline with
+1.0's pins, pin order and LEF abstract, so that it takes 1.3's place on the
+card (plan, section Release 1.5 memory power). What differs for the chip
+team:
+
+* Function, ports and ID are 1.3's. Every output port of the 1.3 and the 1.5
+  RTL was compared cycle by cycle in every bench run, and the pages,
+  throughput (1,271 cycles a page) and ID 0x53505703 are unchanged, so
+  software cannot tell 1.5 from 1.3 by ID.
+* Memory activity. Each head register file has a gate for its read clock and
+  one for its write clock, and a frozen compressor no longer reads its rows
+  again. At quarter load the memories' clock pins run 2.75 cycles a cycle
+  against 4.96 in 1.3, at peak 8.12 against 10.20; idle opens no memory.
+* Power. The own power check (SS, sign-off parasitics, bench activity at
+  1.111 ns) gives the memories' Liberty power as 21.57 mW at peak and
+  8.51 mW at quarter load, against 26.60 and 13.84 mW on the 1.3 database.
+  Standard cells take 9.04, 3.23 and 0.49 mW at peak, quarter load and idle
+  (1.3: 9.15, 3.29, 0.49), so the ratios are 35.7% and 5.4%. These memory
+  figures rest on the kit's placeholder Liberty and are estimates; under the
+  specification's full-access figures the saving is the dropped repeats,
+  about 1.4 mW at quarter load and 0.5 mW at peak. The own check leaves out
+  the macros' bus-pin energy (about 0.9 mW at quarter load and 2.9 mW at
+  peak).
+* Sign-off's peak-window power is 61.17 mW against 66.28 mW for 1.3: 22.13 mW
+  of memory Liberty power, 9.04 mW of standard cells and the specification's
+  30.0 mW of memory estimates.
+* IR drop. The grid is 1.0's. Static drop at peak-window power is 1.64% on
+  VDD and 1.79% on VSS (1.3: 2.00% and 1.81%).
+* Timing models. ``views/power/plover_spw_MODE_CORNER.lib`` for func, shift
+  and mbist at SS and FF, from the 1.5 layout. The LEF abstract and pin table
+  are 1.0's committed ones, which sign-off compares with the rebuilt ones.
+  ``make handoff RELEASE=1.5`` packages the release into
+  ``build/handoff-1.5/``.
+* Timing. Setup at SS is +11.0 ps in func and +6.4 ps in mbist (1.3: +21.2
+  and +14.3 ps), hold at FF +14.0 ps. The two clocks of a head bank are not
+  checked against each other by any timer; the forwarding makes the result
+  the same whichever arrives first, and the own clock check reports each
+  pair's spread.
+* Scan. 16 chains, the longest 611 stages, stitched on the 1.5 placement, so
+  1.3 patterns do not apply. The 1.5 layout has a stage that repairs hold in
+  the shift mode on scan_en's paths to the SE pins, which the functional
+  stages never time.
+* Spares. 43 groups and 559 cells of 1.2's kinds on 1.2's grid, placed before
+  the clock tree, all idle.
+* The figures are those of run r28; the release run r29 repeats them.
+
 Release 1.4
 -----------
 

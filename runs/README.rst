@@ -70,6 +70,14 @@ leave out filler cells.
      - `1.0's pin table, the timing and leakage budgets, the first whole sign-off of the grade <r24_pin_table.rst>`_
    * - r25
      - `release 1.4 <r25_release.rst>`_
+   * - r26
+     - `memory access count, 1.3 baseline and port comparison for release 1.5 <r26_access_count.rst>`_
+   * - r27
+     - `first release 1.5 layout, a shift-mode hold miss <r27_power_first.rst>`_
+   * - r28
+     - `release 1.5 with the shift-mode hold stage, whole sign-off <r28_power_signoff.rst>`_
+   * - r29
+     - `release 1.5 <r29_release.rst>`_
    * - mutant 7
      - `the window that r12 named does not exist; proof undecided <mutant7_window.rst>`_
    * - checks
@@ -95,3 +103,8 @@ extracted layout, at 1.0 ns. r21 to r23 ran on a build machine that was
 replaced, and only the figures copied from their logs remain, so their
 tns and overflow are empty. ``grade.png`` is the routed grade (``make
 grade-picture``, r24).
+r26 ran on RTL and on the 1.3 database and has no layout row. r27 to r29 are
+release 1.5's layout at 900 MHz; their timing is the flow's own after the ECO
+stage on the extracted layout, before the shift-mode hold stage, which r28
+added (three cells). ``power.png`` is the routed 1.5 layout (``make
+power-picture``, r28).

@@ -58,8 +58,10 @@ Record errored for want of a recorded row, as any run without ``--record``.
      - clean, passed, 8 of 8
      - clean, passed, 8 of 8
 
-The mbist setup path is ``u_mbist.run_q`` through its fan-out to a memory
-address, as in the grade. Survivors: 7 and 26 (all), as in 1.3, and 98
+The worst func path at SS runs inside ``u_lz.u_extend``, from ``off[1]`` to
+``length[3]`` (+11.0 ps), and the worst mbist path from head bank 3's read
+data to the clock-gate enable of chain bank 2 (+6.4 ps); 1.3's worst func
+path runs from head bank 0's read data to chain bank 1. Survivors: 7 and 26 (all), as in 1.3, and 98
 (control), ``run_q`` stuck at 1 in ``run_q & issue_q`` of ``spw_mbist``. That
 mutation was proved equivalent at the unit in r12 (then numbered 97), and
 ``spw_mbist.v`` is the same file in 1.3 and 1.5; the proof was not run again

@@ -22,3 +22,6 @@ r22,627abd1+eco+metal,final,-31.5,,,,,,,
 r23,627abd1+eco+metal,final,1.3,,9.5,,,46590,,9.3
 r24,627abd1+eco+metal,final,11.2,0.0,4.2,0.0997,0,46828,7167.0,9.1
 r25,627abd1+eco+metal,final,11.2,0.0,4.2,0.0997,0,46828,7167.0,9.1
+r27,627abd1+eco+metal+power,final,-0.2,-0.2,14.8,0.0989,0,46242,7163.5,0.3
+r28,627abd1+eco+metal+power,final,-0.2,-0.2,14.8,0.0989,0,46245,7163.7,0.3
+r29,627abd1+eco+metal+power,final,-0.2,-0.2,14.8,0.0989,0,46245,7163.7,0.3

@@ -79,6 +79,26 @@ plover_spw-metal,setup_slack_ns,0.01433
 plover_spw-metal,synth_cells,37706
 plover_spw-metal,timed_endpoints,71474
 plover_spw-metal,wire_length_um,389337
+plover_spw-power,bench_idle_end_ns,7455.92
+plover_spw-power,bench_idle_start_ns,3011.92
+plover_spw-power,bench_page_cycles,1271
+plover_spw-power,bench_peak_end_ns,16689.4
+plover_spw-power,bench_peak_start_ns,10321.2
+plover_spw-power,bench_quarter_end_ns,20899
+plover_spw-power,bench_quarter_start_ns,1816.38
+plover_spw-power,cell_area_um2,7163.68
+plover_spw-power,core_area_um2,34145.2
+plover_spw-power,die_area_um2,35792.6
+plover_spw-power,excepted_endpoints,1772
+plover_spw-power,exceptions,30
+plover_spw-power,hold_slack_ns,0.014034
+plover_spw-power,max_delays_ns,9.111
+plover_spw-power,period_ns,1.111
+plover_spw-power,power_mw,61.1653
+plover_spw-power,setup_slack_ns,0.006407
+plover_spw-power,synth_cells,37793
+plover_spw-power,timed_endpoints,71484
+plover_spw-power,wire_length_um,394598
 plover_spw-spares,bench_idle_end_ns,7455.92
 plover_spw-spares,bench_idle_start_ns,3011.92
 plover_spw-spares,bench_page_cycles,1271
