@@ -11,6 +11,7 @@ include tools/eco.mk
 include tools/spares.mk
 include tools/metal.mk
 include tools/power.mk
+include tools/area.mk
 
 # KIT
 FLOW_HOME ?= /opt/orfs/flow
@@ -107,14 +108,17 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha
 synth: $(NETLIST)
 
 # FLOORPLAN
+# The area derivative (release 1.6) has an outline and macro arrangement of its own, in a script of
+# its own (see RELEASE 1.6).
 FLOORPLAN_DIR := $(BUILD)/floorplan
+FLOORPLAN_STAGE := $(if $(filter area,$(GRADE)),floorplan_area,floorplan)
 
 $(FLOORPLAN_DIR)/inputs.sha: FORCE | $(NETLIST) $(TECH_LEF)
-	$(call stamp,$(NETLIST) $(LAYOUT_LEFS) $(FLOW_SDC) flow/setup.tcl flow/floorplan.tcl tools/pnr_stage.tcl tools/tools.mk,$(LIBS) $(THREADS))
+	$(call stamp,$(NETLIST) $(LAYOUT_LEFS) $(FLOW_SDC) flow/setup.tcl flow/$(FLOORPLAN_STAGE).tcl tools/pnr_stage.tcl tools/tools.mk,$(LIBS) $(THREADS))
 
 $(FLOORPLAN_DIR)/floorplan.odb: $(FLOORPLAN_DIR)/inputs.sha
-	$(call layout_stage,floorplan,$(FLOORPLAN_DIR),FLOW_NETLIST=$(NETLIST))
-	@grep -h '^floorplan:' $(FLOORPLAN_DIR)/floorplan.log
+	$(call layout_stage,$(FLOORPLAN_STAGE),$(FLOORPLAN_DIR),FLOW_NETLIST=$(NETLIST))
+	@grep -h '^floorplan:' $(FLOORPLAN_DIR)/$(FLOORPLAN_STAGE).log
 
 floorplan: $(FLOORPLAN_DIR)/floorplan.odb
 
@@ -173,7 +177,7 @@ route: $(ROUTE_DIR)/route.odb
 # Release 1.5 repairs shift-mode hold in a stage of its own after this one (see RELEASE 1.5), so
 # there the ECO stage writes into a folder of its own.
 FINAL_DIR := $(BUILD)/final
-ECO_STAGE_DIR := $(if $(filter power,$(GRADE)),$(BUILD)/eco_stage,$(FINAL_DIR))
+ECO_STAGE_DIR := $(if $(filter power area,$(GRADE)),$(BUILD)/eco_stage,$(FINAL_DIR))
 
 $(ECO_STAGE_DIR)/inputs.sha: FORCE | $(ROUTE_DIR)/route.odb
 	$(call stamp,$(ROUTE_DIR)/route.odb $(ROUTE_DIR)/route.spef $(FAST_LIBS) $(FLOW_SDC) flow/setup.tcl flow/pin_edges.tcl flow/eco.tcl tools/pnr_stage.tcl tools/tools.mk,$(LIBS) $(THREADS))
@@ -372,7 +376,7 @@ check-clocks:
 # Release 1.5 adds bounds on the memories' Liberty power and the memory counts on its netlist: reads
 # in frozen cycles at quarter load, no memory clocked in the idle window, and each memory against
 # the 1.3 sources by window (plan, section Release 1.5 memory power).
-ifeq ($(GRADE),power)
+ifneq ($(filter power area,$(GRADE)),)
 CHECK_POWER_OPTIONS := --macro-max quarter=10.0 --macro-max full=24.0
 MEMORY_WORK = $(CHECK_WORK)/memory
 .PHONY: check-memory
@@ -415,8 +419,11 @@ SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 early: $(PLACE_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/place.def
 
+CHECK_FLOORPLAN_SETTINGS ?=
+# A derivative's floorplan check reads its outline, band, orientations and utilization bound from
+# its settings (CHECK_SETTINGS).
 check-floorplan: $(PLACE_DIR)/place.odb
-	CHECK_DEF=$(PLACE_DIR)/place.def openroad -no_splash -exit scripts/check_floorplan.tcl > $(PLACE_DIR)/check_floorplan.log 2>&1 \
+	CHECK_DEF=$(PLACE_DIR)/place.def CHECK_SETTINGS=$(CHECK_FLOORPLAN_SETTINGS) openroad -no_splash -exit scripts/check_floorplan.tcl > $(PLACE_DIR)/check_floorplan.log 2>&1 \
 	  || { cat $(PLACE_DIR)/check_floorplan.log; exit 1; }
 	@grep '^check_floorplan:' $(PLACE_DIR)/check_floorplan.log
 
@@ -870,7 +877,10 @@ ifdef GRADE
 # The query's count guard asks for about 1% of the layout's cells in spares. At placement the
 # layout holds fewer cells than when routed: 1.0 grew from 40,846 placed to 46,773 routed cells
 # (runs r06 and r09), a factor of 1.145, so the guard takes 1.145% of the placed count.
-GRADE_SPARES_GRID := $(SPARES_GRID) --share 0.01145
+# The area derivative's smaller core holds too few points on 1.2's 25 um grid, so its grid is finer
+# (plan, section Release 1.6 outline).
+AREA_SPARES_GRID := --pitch 20 --halo 1.08
+GRADE_SPARES_GRID := $(if $(filter area,$(GRADE)),$(AREA_SPARES_GRID),$(SPARES_GRID)) --share 0.01145
 
 $(GRADE_SPARES_DIR)/sites.sha: FORCE | $(PLACE_DIR)/place.odb
 	$(call stamp,$(PLACE_DIR)/place.def scripts/spare_sites.py scripts/def_pins.py,$(LEFS) $(GRADE_SPARES_GRID))
@@ -980,7 +990,7 @@ POWER_PATCHES := $(METAL_PATCHES) $(sort $(wildcard eco/power/*.patch))
 POWER_THREADS := 4
 POWER_SIGNOFF_CONFIG := signoff/$(TOP)_power.toml
 POWER_LIMITS := signoff/$(TOP)_power.limits.toml
-POWER_GATES_DIR := $(if $(filter power,$(GRADE)),$(BUILD),$(POWER_DIR))/place_gates
+POWER_GATES_DIR := $(if $(filter power area,$(GRADE)),$(BUILD),$(POWER_DIR))/place_gates
 POWER_MAKE = $(MAKE) --no-print-directory BUILD=$(POWER_DIR) GRADE=power RTL_LIST=$(POWER_SRC)/rtl/files.f \
   THREADS=$(POWER_THREADS) SIGNOFF_CONFIG=$(POWER_SIGNOFF_CONFIG) LIMITS=$(POWER_LIMITS) \
   CHECK_DESIGN=$(POWER_SRC)/design.json MEMORY_REFERENCE_DESIGN=$(METAL_SRC)/design.json \
@@ -1003,7 +1013,7 @@ power-%: power-sources
 
 # The head banks' clock gates, one for each clock pin since release 1.5, move next to their pins
 # after the spare groups are fixed, so that each gate's clock net to the macro is short.
-ifeq ($(GRADE),power)
+ifneq ($(filter power area,$(GRADE)),)
 $(POWER_GATES_DIR)/inputs.sha: FORCE | $(GRADE_SPARES_DIR)/place_spares.odb
 	$(call stamp,$(GRADE_SPARES_DIR)/place_spares.odb $(FLOW_SDC) flow/setup.tcl flow/place_gates.tcl tools/pnr_stage.tcl tools/tools.mk tools/power.mk,$(LIBS) $(THREADS))
 
@@ -1047,7 +1057,7 @@ power-access: metal-sources power-sources
 # Shift-mode hold on the routed layout of release 1.5. The layout stages hold scan_en at 0, so none
 # of them times scan_en to the SE pins, and in the first 1.5 layout one such path missed hold at
 # sign-off (run r27). The stage reads the ECO stage's layout with the shift mode's constraints.
-ifeq ($(GRADE),power)
+ifneq ($(filter power area,$(GRADE)),)
 $(FINAL_DIR)/inputs.sha: FORCE | $(ECO_STAGE_DIR)/final.odb
 	$(call stamp,$(ECO_STAGE_DIR)/final.odb $(ECO_STAGE_DIR)/final.spef $(FAST_LIBS) $(call sdc_files,shift) flow/setup.tcl flow/pin_edges.tcl flow/shift_hold.tcl tools/pnr_stage.tcl tools/tools.mk tools/power.mk,$(LIBS) $(THREADS))
 
@@ -1086,6 +1096,66 @@ ci-flow-1.5: power-sources
 	+$(POWER_MAKE) equivalence
 	+$(POWER_MAKE) early
 	+$(POWER_MAKE) check-floorplan
+
+# RELEASE 1.6: THE AREA DERIVATIVE
+# Release 1.6 lays out release 1.5's sources again at 900 MHz in an outline a fifth smaller, with
+# its own floorplan script and settings (flow/area_900mhz.tcl): the transpose banks in the strip
+# below the band, and the pins in 1.0's order re-pitched to the new edges. Everything else is 1.5's
+# rules: spare groups fixed before the clock tree (on a finer grid), the head banks' clock gates at
+# their pins and the shift-mode hold stage. It pins four threads.
+AREA_DIR := $(BUILD)/area
+AREA_THREADS := 4
+AREA_SIGNOFF_CONFIG := signoff/$(TOP)_area.toml
+AREA_LIMITS := signoff/$(TOP)_area.limits.toml
+AREA_SETTINGS := flow/area_900mhz.tcl
+AREA_MAKE = $(MAKE) --no-print-directory BUILD=$(AREA_DIR) GRADE=area RTL_LIST=$(POWER_SRC)/rtl/files.f \
+  THREADS=$(AREA_THREADS) SIGNOFF_CONFIG=$(AREA_SIGNOFF_CONFIG) LIMITS=$(AREA_LIMITS) \
+  CHECK_DESIGN=$(POWER_SRC)/design.json MEMORY_REFERENCE_DESIGN=$(METAL_SRC)/design.json \
+  CTS_INPUT_DB=$(AREA_DIR)/place_gates/place_gates.odb CHECK_FLOORPLAN_SETTINGS=$(AREA_SETTINGS) \
+  FLOW_SETTINGS=$(AREA_SETTINGS) FLOW_SETTINGS_FILES=views/plover_spw_pins.csv
+
+.PHONY: signoff-1.6 bench-1.6 ci-flow-1.6 area-views-commit area-picture area-floorplan-on-1.5
+# Any 1.0 layout target on release 1.6: make area-place, area-cts, area-route, area-eco, area-gds,
+# area-views, area-equivalence, area-early, area-check-floorplan, area-checks.
+area-%: power-sources
+	+$(AREA_MAKE) $*
+
+# Sign-off of release 1.6, with 1.5's own checks on its netlist
+signoff-1.6: metal-sources power-sources
+	+$(AREA_MAKE) signoff-1.0 SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'
+
+# Its LEF abstract, pin table and timing models are its own, committed in views/area.
+area-views-commit: power-sources
+	+$(AREA_MAKE) views
+	mkdir -p views/area
+	cp $(AREA_DIR)/views/$(TOP).lef $(AREA_DIR)/views/$(TOP)_pins.csv $(AREA_DIR)/views/$(TOP)_*.lib views/area/
+
+area-picture: power-sources
+	+$(AREA_MAKE) eco
+	rm -f runs/area.png
+	PICTURE_DEF=$(AREA_DIR)/final/final.def PICTURE_PNG=runs/area.png PICTURE_ROUTING=1 QT_QPA_PLATFORM=offscreen \
+	  klayout -zz -r scripts/picture.py > $(AREA_DIR)/picture.log 2>&1
+	test -s runs/area.png
+
+# The derivative's floorplan check on release 1.5's placement, which must fail: 1.5 keeps 1.0's
+# outline and band.
+area-floorplan-on-1.5: power-sources
+	+$(POWER_MAKE) place
+	! CHECK_DEF=$(POWER_DIR)/place/place.def CHECK_SETTINGS=$(AREA_SETTINGS) openroad -no_splash -exit \
+	  scripts/check_floorplan.tcl > $(POWER_DIR)/place/check_floorplan_area.log 2>&1
+	@grep '^check_floorplan:' $(POWER_DIR)/place/check_floorplan_area.log
+
+# Release 1.6's bench inputs are 1.5's byte for byte (the same sources, design description and
+# cases), so CI runs 1.5's bench for both and adds 1.6's lock and design checks, its flow through
+# global placement with the equivalence proof, the early sign-off and the floorplan check.
+bench-1.6: power-sources
+	signoff run $(AREA_SIGNOFF_CONFIG) --only lock,design -j $(THREADS) --out $(BUILD)/signoff/bench-1.6
+
+ci-flow-1.6: power-sources
+	+$(AREA_MAKE) place
+	+$(AREA_MAKE) equivalence
+	+$(AREA_MAKE) early
+	+$(AREA_MAKE) check-floorplan
 
 # HANDOFF
 # Views for the chip's integration, from a signed-off database: release 1.3's by default, and
@@ -1145,8 +1215,11 @@ HANDOFF_SOURCES := grade-sources
 else ifeq ($(RELEASE),1.5)
 HANDOFF_FORWARD = $(POWER_MAKE)
 HANDOFF_SOURCES := power-sources
+else ifeq ($(RELEASE),1.6)
+HANDOFF_FORWARD = $(AREA_MAKE)
+HANDOFF_SOURCES := power-sources
 else
-$(error RELEASE must be 1.0, 1.1, 1.2, 1.3, 1.4 or 1.5)
+$(error RELEASE must be 1.0, 1.1, 1.2, 1.3, 1.4, 1.5 or 1.6)
 endif
 ifdef HANDOFF_SOURCES
 .PHONY: handoff

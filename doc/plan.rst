@@ -1066,3 +1066,169 @@ Cases worked through
 * Head clear and page start: CLEAR writes with the read clock closed. A page
   starts after non-advancing cycles (GAP, IDLE, FILL), so ``head_stale`` is
   low, and the first group of the page reads its rows at an advance.
+
+Release 1.6 outline
+-------------------
+
+Release 1.6 lays out release 1.5's netlist again at 900 MHz in the card's
+smaller slot, at most 80% of the 1.0 die (28,634.1 um2) at 1.5 to 1. The
+sources, synthesis settings, bench and cases are 1.5's, so the function,
+registers, ID 0x53505703 and throughput are 1.5's, and synthesis in the
+derivative's own folder gives 1.5's netlist byte for byte. Releases 1.0 to 1.5
+keep their outline and the specification's 54% utilization. The derivative's
+outline is set by the slot, and its utilization follows from it. The figures
+below come from the floorplan stage's own queries (``make area-floorplan``) and
+are fixed before the first placement.
+
+Outline
+~~~~~~~
+
+The site is 0.054 um wide and a row 0.270 um tall, and the core height is kept
+to whole units of eight rows (2.16 um, 45 M4 tracks), so that macros flush
+with the north edge stay on the M4 track grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.5
+     - 1.6
+   * - core
+     - 225.828 x 151.200 um (4,182 sites, 70 units)
+     - 202.770 x 133.920 um (3,755 sites, 62 units)
+   * - die, with 2.16 um margins
+     - 230.148 x 155.520 um, 35,792.6 um2
+     - 207.090 x 138.240 um, 28,628.1 um2, 1.498 to 1
+   * - cells, taps and macros over the core at the floorplan
+     - 48.7%
+     - 61.2% (16,626.1 um2)
+   * - the same on 1.5's routed layout (18,268 um2)
+     - 53.5%
+     - 67.3%
+
+One site more gives a die of 207.144 um and 28,635.6 um2, over the slot, so
+the core stays at 3,755 sites (A1). The floorplan check of the derivative
+bounds utilization at 70% on its placement, against 65% for the 1.0 outline.
+
+Macro band and strip
+~~~~~~~~~~~~~~~~~~~~
+
+1.0's band needs 212.24 um of macros and channels and 12 um of east room, so
+it does not fit. Without the transpose banks it is 183.52 um: page-buffer pair
+0/1, the head banks, pair 2/3 and the chain banks, in 1.0's order,
+orientations, 15 um lane channels and 2.16 um back gaps. With 1.0's 12 um of
+east room that leaves 7.25 um, which goes to the west edge, so the band starts
+at 9.41 um. The band is 84.0 um tall, and the strip below it 49.92 um (47.76 um
+inside the band's halo and the south edge).
+
+The transpose banks read their data into registers before more than one level
+of logic, so they leave the band. Stacked they need 84.1 um, so they stand
+side by side, flush with the south edge (2.16 to 44.16 um), which leaves 21
+rows above them below the band's halo. We take the facing pair: bank 0 in MY
+at 9.41 um, directly under page buffer 0, and bank 1 in R0 at 41.13 um, under
+page buffer 1, with the 15 um pin channel between them under the lane channel
+of pair 0/1 (A4). The reason:
+
+* Both banks' pins face one channel, so neither bank's wires cross the other.
+  With both banks in MY, bank 0's 140 signal wires would cross bank 1 on M6,
+  the only free horizontal layer over a macro, among the M6 straps.
+* The channel continues the lane channel above it, so the transpose reads,
+  the row assembler and its writes to page buffers 0 and 1 run in one column
+  of logic 15 um wide.
+* The 7.25 um west of bank 0 keeps the banks clear of the west pin column and
+  holds the column stream's port buffers and input registers.
+
+Bank 1 in R0 faces west, so the derivative's orientation table differs from
+1.0's in that one row. The floorplan check holds it.
+
+Pins
+~~~~
+
+Every port keeps its 1.0 edge, layer and order from 1.0's pin table. Pins
+stand on the M4 tracks (0.048 um pitch from 0.012 um) on the west and east
+edges and on the M5 tracks (the same pitch) on the south edge, at least two
+tracks apart (0.096 um, as 1.0's pin placer put them, 0.024 um wide).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - 1.0
+     - 1.6
+   * - west, column stream (M4)
+     - 159
+     - 39.756 to 64.428 um
+     - 29.676 to 48.396 um
+   * - east, AXI (M4)
+     - 222
+     - 2.028 to 68.268 um
+     - 1.980 to 50.508 um
+   * - south, ring, clocks, resets, scan (M5)
+     - 81
+     - 2.028 to 227.724 um
+     - 2.028 to 204.684 um
+
+On the west and east edges each 1.0 place is scaled by the ratio of the strip
+heights below the band's halo (51.00 over 68.28 um), then moved to the nearest
+track and spaced to two tracks forwards and below the band backwards. 222 AXI
+pins at two tracks take 21.3 um of the strip's 51 um, so none needs to stand
+beside the chain banks and the east room stays 12 um. South pins keep their
+place, except ``scan_in[6]`` to ``scan_in[9]``, which lay beyond the new width
+and move west by the die's change in width in whole tracks (480 tracks,
+23.04 um), so that they keep their distance to the south-east corner.
+
+Power grid
+~~~~~~~~~~
+
+1.0's strap plan (``flow/pdn.tcl``) derives every strap from the core and the
+bump columns from the die, so it serves the derivative unchanged. Bumps stand
+at 25 + 50 i um from the die origin, VDD in even columns: columns at 25, 75,
+125 and 175 um and rows at 25, 75 and 125 um, so 6 VDD and 6 VSS bumps (1.0 has
+9 and 6), with 12 M9 straps under the four columns. ``scripts/power_sources.py``
+writes sign-off's 108 source points from the DEF.
+
+The estimate per rail takes 1.5's figures (VDD 1.64%, VSS 1.79% at 61.17 mW)
+and the same peak-window power. The farthest core point from a VSS column is
+still the west edge (72.8 um), and the same six bumps carry the same current
+over a die 11% lower, so the VSS drop across M8 rises by about 1.12 and the
+rail drop under the cells by the power density, 1.25 times 1.5's. VDD loses
+its east column: the east edge lies 79.9 um from the column at 125 um, which
+then serves a region 130 um wide, as 1.5's VSS column at 75 um served 123 um.
+Both rails are therefore expected at 2.0 to 2.3%, against 2.4%, a thin margin
+that the first full pass measures.
+
+Spares
+~~~~~~
+
+1.2 has 43 groups in 34,145 um2 of core, so at least 34 in the derivative's
+27,155 um2 (A3). The site query now takes the band from the macros flush with
+the north edge alone, which gives 1.0 to 1.5 the same points as before (their
+site lists come out byte for byte), and keeps the transpose banks in the
+strip from lowering the band floor. On the new core, 1.2's 25 um grid gives
+16 grid points in the strip, 12 in the four lane channels and 4 beside the
+units, 32 in all. The query's own guard also asks for about 1% of the layout's
+cells in spares, which the smaller core does not change: 44 groups, within
+10%, for the 46,098 cells of the placed derivative. A 20 um pitch gives 20
+grid points, 16 channel points and 4 unit groups, 40 in all, the largest pitch
+that meets both bounds (23 um gives 38, which the guard refuses). That is
+1.47 groups per 1,000 um2 of core, against 1.2's 1.26.
+
+Paths that change
+~~~~~~~~~~~~~~~~~
+
+The band's logic keeps its wire lengths, so the compressor's loops (1.5's
+worst paths, inside ``u_lz.u_extend`` and from head bank 3 to chain bank 2)
+should hold. The paths that move are:
+
+* the column stream from the west pins to the input registers and across
+  bank 0's back, or over the 21 rows above it, into the pin channel
+  (720 ps outside the block);
+* the transpose reads to the row assembler, in the pin channel;
+* the row assembler's writes to all four page buffers, 15 to 85 um east of
+  the channel for pair 2/3;
+* the packer and the AXI master, in a strip 49.92 um tall against 67.2 um,
+  which carries the same east-west traffic (500 ps outside the block).
+
+The first placement is judged on these paths and on global-route overflow in
+the strip and in the rows above the transpose banks, against 1.5's.

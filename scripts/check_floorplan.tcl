@@ -24,6 +24,31 @@ set power_layers {M8 M9}
 # The outline fixed at the RTL freeze (the plan's Floorplan section).
 set core_fixed {225.828 151.200}
 set margin_fixed 2.16
+# Roles by wrapper name, and the edge that their pins must face.
+set facing {
+  u_transpose?u_bank0?u_mem east  u_transpose?u_bank1?u_mem east
+  u_lz?u_copy0?u_mem east  u_lz?u_copy1?u_mem west  u_lz?u_copy2?u_mem east  u_lz?u_copy3?u_mem west
+  u_lz?u_head0?u_mem east  u_lz?u_head1?u_mem east  u_lz?u_head2?u_mem west  u_lz?u_head3?u_mem west
+  u_lz?u_chain0?u_mem east u_lz?u_chain1?u_mem east u_lz?u_chain2?u_mem west u_lz?u_chain3?u_mem west
+}
+set strip {}
+set flush_wanted 9
+set pairs {u_lz?u_copy0?u_mem u_lz?u_copy1?u_mem u_lz?u_copy2?u_mem u_lz?u_copy3?u_mem
+           u_lz?u_head0?u_mem u_lz?u_head2?u_mem u_lz?u_chain0?u_mem u_lz?u_chain2?u_mem}
+
+# A derivative gives its own outline, macro band and strip, orientations, facing pairs and
+# utilization bound in its settings file.
+if {[info exists ::env(CHECK_SETTINGS)] && $::env(CHECK_SETTINGS) ne ""} {
+  source $::env(CHECK_SETTINGS)
+  set core_fixed $::outline_core
+  set margin_fixed $::outline_margin
+  set utilization_max $::utilization_max
+  set facing $::macro_facing
+  set strip $::strip_macros
+  set flush_wanted $::north_flush
+  set pairs $::facing_pairs
+  puts "check_floorplan: targets from $::env(CHECK_SETTINGS)"
+}
 
 set core [$block getCoreArea]
 set die [$block getDieArea]
@@ -55,13 +80,6 @@ if {abs([um [$core xMin]] - $margin_fixed) > 0.001 || abs([um [$core yMin]] - $m
 }
 
 # MACROS
-# Roles by wrapper name, and the edge that their pins must face.
-set facing {
-  u_transpose?u_bank0?u_mem east  u_transpose?u_bank1?u_mem east
-  u_lz?u_copy0?u_mem east  u_lz?u_copy1?u_mem west  u_lz?u_copy2?u_mem east  u_lz?u_copy3?u_mem west
-  u_lz?u_head0?u_mem east  u_lz?u_head1?u_mem east  u_lz?u_head2?u_mem west  u_lz?u_head3?u_mem west
-  u_lz?u_chain0?u_mem east u_lz?u_chain1?u_mem east u_lz?u_chain2?u_mem west u_lz?u_chain3?u_mem west
-}
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -113,7 +131,12 @@ foreach {pattern wanted} $facing {
   if {![info exists turned($key)] || $turned($key) ne $wanted} {
     violation "[$inst getName] in [$inst getOrient] does not face its pins $wanted"
   }
-  if {[um [$box yMin]] < $band_floor || [$box yMax] > [$core yMax]} {
+  if {[lsearch -exact $strip $pattern] >= 0} {
+    # A strip macro stands below the band, flush with the south edge.
+    if {[um [$box yMax]] > $band_floor || [$box yMin] != [$core yMin]} {
+      violation "[$inst getName] is not in the strip, flush with the south edge"
+    }
+  } elseif {[um [$box yMin]] < $band_floor || [$box yMax] > [$core yMax]} {
     violation "[$inst getName] lies outside the north band"
   }
   if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax]} {
@@ -129,13 +152,12 @@ set flush 0
 foreach inst $macros {
   if {[[$inst getBBox] yMax] == [$core yMax]} { incr flush }
 }
-if {$flush != 9} {
-  violation "$flush macros are flush with the north edge, 9 expected"
+if {$flush != $flush_wanted} {
+  violation "$flush macros are flush with the north edge, $flush_wanted expected"
 }
 
 # Facing pin edges are 12 to 15 um apart.
-foreach {west east} {u_lz?u_copy0?u_mem u_lz?u_copy1?u_mem u_lz?u_copy2?u_mem u_lz?u_copy3?u_mem
-                     u_lz?u_head0?u_mem u_lz?u_head2?u_mem u_lz?u_chain0?u_mem u_lz?u_chain2?u_mem} {
+foreach {west east} $pairs {
   set left [$block findInst [lindex [lsearch -all -inline -glob [lmap inst $macros { $inst getName }] $west] 0]]
   set right [$block findInst [lindex [lsearch -all -inline -glob [lmap inst $macros { $inst getName }] $east] 0]]
   if {$left eq "NULL" || $right eq "NULL"} continue

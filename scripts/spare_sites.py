@@ -395,11 +395,15 @@ def main():
     # GRID
     # Points stand at the pitch from half a pitch inside the core. Below the macro band they are kept
     # where they fall; in the band only the channels between macro columns hold points, at their
-    # centre line.
+    # centre line. The band is that of the macros flush with the north edge, since a derivative
+    # may stand other macros in the strip below it.
     pitch = round(args.pitch * 1000)
     core = (floor.x0, floor.row_y[0], floor.x0 + floor.free.shape[1] * floor.site, floor.row_y[-1] + floor.height)
-    band_floor = min(box[1] for box in macro_boxes) - floor.halo
-    columns = sorted({(box[0], box[2]) for box in macro_boxes})
+    band = [box for box in macro_boxes if box[3] == core[3]]
+    if not band:
+        raise DefError("no macro is flush with the north edge of the core")
+    band_floor = min(box[1] for box in band) - floor.halo
+    columns = sorted({(box[0], box[2]) for box in band})
     merged = []
     for x1, x2 in columns:
         if merged and x1 <= merged[-1][1] + 2 * floor.halo:
