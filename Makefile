@@ -313,21 +313,32 @@ SIGNOFF_VERDICT := $(BUILD)/signoff/$(TOP).verdict
 SIGNOFF_FLAGS ?=
 
 # Releases 1.0 to 1.3 are signed off one after the other. The 1.1 ECO starts from 1.0's sign-off
-# parasitics, 1.2 from the 1.1 layout and 1.3 from 1.2's. The 1.4 grade and release 1.5 are layouts
-# of their own, so each is built and signed off beside that chain, with its log kept in
-# $(BUILD)/signoff-1.4.log or $(BUILD)/signoff-1.5.log and printed at the end; the sources that they
-# read are made first. Each release is signed off even when another fails, and the target fails if
-# any does.
+# parasitics, 1.2 from the 1.1 layout and 1.3 from 1.2's. The grade, release 1.5 and release 1.6 are
+# layouts of their own, so they run beside that chain once the sources that they read are made. A
+# job runner starts each release's target when those it follows have ended and when its memory
+# estimate fits beside the running ones under SIGNOFF_MEMORY_GB, and holds new starts while the
+# machine's free memory is low. Each release is signed off even when another fails, the runner prints
+# every release's verdict lines, and the target fails if any release does. The logs, and a report of
+# each target's wall time and peak memory, are written to $(BUILD)/schedule.
+# A release's target runs its layout, sign-off run and own checks one after another, and the sign-off
+# run holds the most memory: 6.7 and 7.1 GB for the grade's when the kernel stopped it in run r29.
+# SIGNOFF_JOB_GB is the estimate for each target, which the runner's report of each release run
+# measures. 40 GB of the machine's 47 leave room for the system and the file cache. SIGNOFF_CORES
+# keeps the targets' threads within the 15 cores, so the grade, 1.5 and 1.6 run one at a time beside
+# the 1.0 to 1.3 chain, which takes longer than the three together.
+SIGNOFF_MEMORY_GB := 40
+SIGNOFF_JOB_GB := 12
+SIGNOFF_CORES := 15
+signoff_job = --job 'name=$(1);memory=$(SIGNOFF_JOB_GB);threads=$(2);$(if $(3),after=$(3);)command=$(MAKE) --no-print-directory signoff-$(1)'
 .PHONY: signoff-1.0 signoff-1.1 signoff-1.3
 signoff:
 	$(MAKE) metal-sources grade-sources power-sources
-	$(MAKE) signoff-1.4 > $(BUILD)/signoff-1.4.log 2>&1 & grade=$$!; \
-	  $(MAKE) signoff-1.5 > $(BUILD)/signoff-1.5.log 2>&1 & power=$$!; \
-	  $(MAKE) signoff-1.0; first=$$?; $(MAKE) signoff-1.1; second=$$?; $(MAKE) signoff-1.2; third=$$?; \
-	  $(MAKE) signoff-1.3; fourth=$$?; wait $$grade; fifth=$$?; wait $$power; sixth=$$?; \
-	  echo "signoff: release 1.4, from $(BUILD)/signoff-1.4.log:"; cat $(BUILD)/signoff-1.4.log; \
-	  echo "signoff: release 1.5, from $(BUILD)/signoff-1.5.log:"; cat $(BUILD)/signoff-1.5.log; \
-	  test $$first -eq 0 -a $$second -eq 0 -a $$third -eq 0 -a $$fourth -eq 0 -a $$fifth -eq 0 -a $$sixth -eq 0
+	python3 scripts/schedule_jobs.py --memory-gb $(SIGNOFF_MEMORY_GB) --cores $(SIGNOFF_CORES) \
+	  --log-dir $(BUILD)/schedule --report $(BUILD)/schedule/report.txt \
+	  $(call signoff_job,1.0,$(THREADS),) $(call signoff_job,1.1,$(THREADS),1.0) \
+	  $(call signoff_job,1.2,$(THREADS),1.1) $(call signoff_job,1.3,$(THREADS),1.2) \
+	  $(call signoff_job,1.4,$(GRADE_THREADS),) $(call signoff_job,1.5,$(POWER_THREADS),) \
+	  $(call signoff_job,1.6,$(AREA_THREADS),)
 
 # The inputs are stamped before the run and the stamp is kept only if both pass, so that an input
 # edited during the run leaves the stamp stale (see HANDOFF).
@@ -450,13 +461,14 @@ bench-eco: eco-sources
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/bench-eco
 
 # The benches of 1.0, 1.1 and 1.3 run one after the other, and beside them the flow steps of 1.0, the
-# grade and release 1.5, each part with its log in $(BUILD)/ci-NAME.log, printed at the end. Three
-# mutant benches at once would hold three sign-off runs in memory beside the flows.
-CI_PARTS := benches flow-1.0 flow-1.4 flow-1.5
+# grade, release 1.5 and release 1.6, each part with its log in $(BUILD)/ci-NAME.log, printed at the
+# end. Three mutant benches at once would hold three sign-off runs in memory beside the flows.
+CI_PARTS := benches flow-1.0 flow-1.4 flow-1.5 flow-1.6
 ci_benches := test-model bench test-model-eco bench-eco test-model-metal bench-metal
 ci_flow-1.0 := ci-flow
 ci_flow-1.4 := bench-1.4 ci-flow-1.4
 ci_flow-1.5 := bench-1.5 ci-flow-1.5
+ci_flow-1.6 := bench-1.6 ci-flow-1.6
 
 ci:
 	$(MAKE) eco-sources metal-sources grade-sources power-sources
@@ -1144,6 +1156,17 @@ area-floorplan-on-1.5: power-sources
 	! CHECK_DEF=$(POWER_DIR)/place/place.def CHECK_SETTINGS=$(AREA_SETTINGS) openroad -no_splash -exit \
 	  scripts/check_floorplan.tcl > $(POWER_DIR)/place/check_floorplan_area.log 2>&1
 	@grep '^check_floorplan:' $(POWER_DIR)/place/check_floorplan_area.log
+
+# Worst slack by path class (plan, section Release 1.6 outline, paths that change) on the placed
+# layout and on the routed one with its parasitics: make area-path-classes or power-path-classes.
+PATHS_DIR := $(BUILD)/path_classes
+.PHONY: path-classes
+path-classes: $(PLACE_DIR)/place.odb $(ROUTE_DIR)/route.odb
+	@mkdir -p $(PATHS_DIR)/place $(PATHS_DIR)/route
+	$(call layout_stage,path_classes,$(PATHS_DIR)/place,FLOW_INPUT_DB=$(PLACE_DIR)/place.odb)
+	$(call layout_stage,path_classes,$(PATHS_DIR)/route,FLOW_INPUT_DB=$(ROUTE_DIR)/route.odb FLOW_SPEF=$(ROUTE_DIR)/route.spef)
+	@paste -d '\n' $(PATHS_DIR)/place/path_classes.rpt /dev/null | sed -e 's/^/place  /' -e '/^place  $$/d'
+	@sed -e 's/^/route  /' $(PATHS_DIR)/route/path_classes.rpt
 
 # Release 1.6's bench inputs are 1.5's byte for byte (the same sources, design description and
 # cases), so CI runs 1.5's bench for both and adds 1.6's lock and design checks, its flow through
