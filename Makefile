@@ -321,15 +321,15 @@ SIGNOFF_FLAGS ?=
 # every release's verdict lines, and the target fails if any release does. The logs, and a report of
 # each target's wall time and peak memory, are written to $(BUILD)/schedule.
 # A release's target runs its layout, sign-off run and own checks one after another, and the sign-off
-# run holds the most memory: 6.7 and 7.1 GB for the grade's when the kernel stopped it in run r29.
-# SIGNOFF_JOB_GB is the estimate for each target, which the runner's report of each release run
-# measures. 40 GB of the machine's 47 leave room for the system and the file cache. SIGNOFF_CORES
-# keeps the targets' threads within the 15 cores, so the grade, 1.5 and 1.6 run one at a time beside
-# the 1.0 to 1.3 chain, which takes longer than the three together.
+# run holds the most memory: about 5 GB in its own process and 2 GB in each timing session that runs
+# beside it, one a thread (12.6 GB at four threads in run r31). The estimates below follow from that,
+# and the runner's report of each release run measures them. 40 GB of the machine's 47 leave room
+# for the system and the file cache, and SIGNOFF_CORES keeps the targets' threads within the 15
+# cores. The 1.0 to 1.3 chain therefore runs beside the grade, or beside 1.5 or 1.6, one at a time.
 SIGNOFF_MEMORY_GB := 40
-SIGNOFF_JOB_GB := 12
 SIGNOFF_CORES := 15
-signoff_job = --job 'name=$(1);memory=$(SIGNOFF_JOB_GB);threads=$(2);$(if $(3),after=$(3);)command=$(MAKE) --no-print-directory signoff-$(1)'
+signoff_memory = $(shell echo $$((5 + 2 * $(1))))
+signoff_job = --job 'name=$(1);memory=$(call signoff_memory,$(2));threads=$(2);$(if $(3),after=$(3);)command=$(MAKE) --no-print-directory signoff-$(1)'
 .PHONY: signoff-1.0 signoff-1.1 signoff-1.3
 signoff:
 	$(MAKE) metal-sources grade-sources power-sources
