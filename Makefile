@@ -473,9 +473,13 @@ ci_flow-1.6 := bench-1.6 ci-flow-1.6
 ci:
 	$(MAKE) eco-sources metal-sources grade-sources power-sources
 	@mkdir -p $(BUILD)
-	$(foreach part,$(CI_PARTS),$(MAKE) $(ci_$(part)) > $(BUILD)/ci-$(part).log 2>&1 & pid_$(subst .,_,$(subst -,_,$(part)))=$$!;) \
+	@start=$$(date +%s); \
+	  $(foreach part,$(CI_PARTS),{ $(MAKE) $(ci_$(part)); code=$$?; echo "ci: $(part) took $$(( $$(date +%s) - start )) s"; exit $$code; } \
+	    > $(BUILD)/ci-$(part).log 2>&1 & pid_$(subst .,_,$(subst -,_,$(part)))=$$!;) \
 	  failed=""; $(foreach part,$(CI_PARTS),wait $$pid_$(subst .,_,$(subst -,_,$(part))) || failed="$$failed $(part)";) \
 	  for part in $(CI_PARTS); do echo "ci: $$part, from $(BUILD)/ci-$$part.log:"; cat $(BUILD)/ci-$$part.log; done; \
+	  grep -h '^ci: .* took ' $(foreach part,$(CI_PARTS),$(BUILD)/ci-$(part).log); \
+	  echo "ci: all parts took $$(( $$(date +%s) - start )) s"; \
 	  if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi
 
 # SIGN-OFF STAMPS

@@ -567,3 +567,78 @@ repeat rule worked through an advance with a same-row collision, a long
 freeze, a row-assembler write, an extension and restart, core and ring reset
 during a freeze, MBIST entry and exit, scan and a page start, since only an
 advance writes the head and chain banks.
+
+Release 1.6 change review
+-------------------------
+
+Release 1.6 lays out 1.5's netlist again in an outline a fifth smaller (plan,
+section Release 1.6 outline). The change was reviewed from the requirements,
+the plan's release 1.6 section, the derivative's limits beside 1.5's, and the
+released floorplan, grid, pin, spare-site and floorplan-check scripts with
+1.0's pin table, with cases worked through by hand. No flow was run in that
+review, so IR drop, global-route overflow, the placed slack of the moved paths,
+hold after re-placement and the clock tree were left to the first layout. A1
+to A4 are its findings; the last column gives what was run for each and its
+result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - A1
+     - 80% of the 1.0 die is 28,634.1 um2, but a die of 207.144 x 138.240 um
+       is 28,635.6 um2, and a goal maximum of 28,640 would pass a block
+       5.6 um2 over the slot.
+     - medium
+     - The core is 202.770 um wide (3,755 sites), so the die is
+       207.090 x 138.240 um (28,628.1 um2, 1.498 to 1), and the goal's
+       maximum is 28,634. The band still fits, with 7.25 um to spare.
+     - sign-off's ``die_area_um2`` goal of ``plover_spw-area`` (28,628.1 in
+       r32), and the derivative's floorplan check on its placement, pass
+       (r30)
+   * - A2
+     - The specification's 54% utilization is the 1.0 outline's. Run on a
+       1.6 placement, the project's floorplan check fails on the fixed 1.0
+       core, its 65% cap, the transpose banks below its band floor and 8
+       rather than 9 macros flush with the north edge.
+     - medium
+     - The plan states that 1.0 to 1.5 keep the 54% outline and that the
+       derivative's utilization follows from its slot. The floorplan check
+       takes a derivative's outline, band and strip, orientations, facing
+       pairs and utilization bound (70%) from its settings, and the 1.0 to
+       1.5 checks run as before.
+     - ``make area-check-floorplan`` passes on the 1.6 placement (65.4%,
+       r30, and in CI), ``make power-check-floorplan`` still passes on 1.5's,
+       and ``make area-floorplan-on-1.5`` sees the derivative's check fail
+       on 1.5's placement with 7 violations
+       (``runs/own_checks_bad_inputs.rst``)
+   * - A3
+     - The spare-site query puts points on 1.2's 25 um grid from the lowest
+       macro. On the new core that gives 32 points at best, and with the
+       transpose banks in the strip the band floor falls below 7 um, which
+       leaves 19.
+     - medium
+     - The band is taken from the macros flush with the north edge alone.
+       The derivative's pitch is 20 um, the largest that meets both 1.2's
+       density (at least 34 groups) and the query's guard of about 1% of the
+       layout's cells (44 within 10%): 40 groups.
+     - the derivative's spare stage placed 40 groups, 520 cells (r30); the
+       query on the 1.2, 1.4 and 1.5 layouts gives their site lists byte for
+       byte (1.4's apart from the input path in its header line)
+   * - A4
+     - Stacked, the transpose banks need 84.1 um against the strip's 48 um
+       inside the halos. Side by side as a facing pair, one bank's pins turn
+       west, and 1.0's orientation table fails.
+     - low
+     - A facing pair, bank 0 in MY under page buffer 0 and bank 1 in R0 under
+       page buffer 1, around a 15 um pin channel under the lane channel of
+       pair 0/1, with the reason in the plan. The derivative's orientation
+       table holds bank 1 facing west.
+     - first placement and global route (r30): 3 gcell edges over by one or
+       two tracks in the rows above the pair and 1 in its channel, and every
+       moved path class with more routed slack than 1.5

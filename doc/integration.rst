@@ -523,10 +523,14 @@ have changed since the last run.
 Make targets by release
 -----------------------
 
-``make signoff`` builds and runs the sign-off of releases 1.0 to 1.3 in turn
-and of the 1.4 grade beside them, with its log in ``build/signoff-1.4.log``, and
-``make signoff-1.0`` to ``make signoff-1.4`` sign off one each. The stages of
-each release can also be run alone. Every result stays under ``build/``.
+``make signoff`` builds and signs off releases 1.0 to 1.6 in one run. A job
+runner (``scripts/schedule_jobs.py``) starts 1.1, 1.2 and 1.3 each after the
+one before and the grade, 1.5 and 1.6 beside that chain, as far as their
+memory estimates fit under ``SIGNOFF_MEMORY_GB`` (40) and their threads under
+``SIGNOFF_CORES`` (15). The logs and a report of each release's wall time and
+peak memory are in ``build/schedule/``. ``make signoff-1.0`` to ``make
+signoff-1.6`` sign off one release each. The stages of each release can also
+be run alone. Every result stays under ``build/``.
 
 .. list-table::
    :header-rows: 1
@@ -574,10 +578,24 @@ each release can also be run alone. Every result stays under ``build/``.
      - ``make grade-views-commit`` (``views/grade/``), ``make grade-table``
        (``doc/grade_spare_groups.csv``), ``make grade-picture``
        (``runs/grade.png``)
+   * - 1.5
+     - ``make power-sources`` applies the power patch after 1.1's and 1.3's
+       in ``build/power/src``, and ``make power-TARGET`` runs any 1.0 layout
+       target on it in ``build/power``; ``make power-access`` and ``make
+       power-baseline`` count the memories' accesses
+     - ``make power-views-commit`` (``views/power/``), ``make power-picture``
+       (``runs/power.png``)
+   * - 1.6
+     - ``make area-TARGET`` runs any 1.0 layout target on 1.5's sources in
+       ``build/area`` with the derivative's floorplan (``area-place``,
+       ``area-eco``, ``area-gds``, ``area-views``, ``area-checks``,
+       ``area-check-floorplan``, ``area-path-classes``)
+     - ``make area-views-commit`` (``views/area/``), ``make area-picture``
+       (``runs/area.png``)
 
 ``make handoff`` packages release 1.3 into ``build/handoff/``, and ``make
-handoff RELEASE=1.4`` (or 1.2, 1.1, 1.0) packages that release into
-``build/handoff-1.4/`` (``build/handoff-1.2/`` and so on). ``make density``
+handoff RELEASE=1.6`` (or 1.5, 1.4, 1.2, 1.1, 1.0) packages that release into
+``build/handoff-1.6/`` (``build/handoff-1.5/`` and so on). ``make density``
 reports the M5 density of the final GDS, and ``scripts/power_sources.py``
 writes the sign-off power sources from a DEF.
 

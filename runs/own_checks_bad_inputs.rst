@@ -279,3 +279,47 @@ the pair report of ``check_clocks.py`` (a report with no bar; its parser
 stops on a pair line it cannot read), and the guards of ``flow/place_gates.tcl``
 (eight gates expected) and ``flow/shift_hold.tcl`` (an endpoint still within
 the margin after eight rounds).
+
+Release 1.6 checks
+------------------
+
+The checks and guards added for release 1.6 were each run once on a bad input
+(commits 64e273b and 94af0d2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - ``scripts/check_floorplan.tcl`` with the derivative's settings
+       (``make area-floorplan-on-1.5``)
+     - release 1.5's placement (``build/power/place/place.def``)
+     - exit 1, 7 violations: the core and die are not the derivative's
+       outline, both transpose banks lie outside the strip, bank 1 in MY does
+       not face west, 9 macros are flush with the north edge where 8 are
+       expected, and the transpose banks' channel is -16.72 um
+   * - the same check on a final DEF
+     - the routed 1.6 layout (``build/area/final/final.def``), whose filler
+       cells count as area
+     - exit 1, ``utilization 93.4% is above 70.0%``; the check is meant for
+       the placed layout, where it passes at 65.4% (r30)
+   * - the spare-site query's guard
+     - the derivative's placement with a 23 um pitch
+     - exit 1, ``38 groups on the grid and beside the units, but 1% of 46098
+       cells asks for about 44``
+   * - ``scripts/schedule_jobs.py`` (``tests/test_schedule_jobs.py``)
+     - 17 broken copies of the runner, one change each: the memory limit,
+       the thread limit or ``after`` ignored, an oversized job started beside
+       others, a stop at the first failure, only a job's first process
+       measured, the memory guard ignored, the verdict lines dropped, only
+       the process group killed, and each of seven input checks removed
+     - each copy failed the test that covers its change, and the runner
+       passes all 10 tests
+
+Not run on a bad input: the guards of ``flow/floorplan_area.tcl`` (a pin
+table row on the north edge, pins that do not fit on an edge, a band wider
+than the core, a strip lower than a transpose bank), and the path-class
+report's stop on a class with no path, which was seen only while the classes
+were first written (a class from the column unit's registers to the
+transpose banks' pins, which no path joins).
