@@ -446,8 +446,11 @@ ci-flow:
 
 # TESTS
 # The model's self-checks and case files, then the testbench with its mutants and coverage.
+# The job runner's test stands apart from the model's, since the patched copies of the sources carry
+# tests/ without scripts/.
 test-model:
 	python3 -m unittest
+	python3 tests/test_schedule_jobs.py
 	python3 model/gen_cases.py --check
 
 bench:
