@@ -321,15 +321,23 @@ SIGNOFF_FLAGS ?=
 # every release's verdict lines, and the target fails if any release does. The logs, and a report of
 # each target's wall time and peak memory, are written to $(BUILD)/schedule.
 # A release's target runs its layout, sign-off run and own checks one after another, and the sign-off
-# run holds the most memory: about 5 GB in its own process and 2 GB in each timing session that runs
-# beside it, one a thread (12.6 GB at four threads in run r31). The estimates below follow from that,
-# and the runner's report of each release run measures them. 40 GB of the machine's 47 leave room
-# for the system and the file cache, and SIGNOFF_CORES keeps the targets' threads within the 15
-# cores. The 1.0 to 1.3 chain therefore runs beside the grade, or beside 1.5 or 1.6, one at a time.
-SIGNOFF_MEMORY_GB := 40
+# run holds the most memory, most of it in the timing sessions that it runs beside itself, one a
+# thread. The estimates are the peaks that the runner measured in release run r32, rounded up: 23.9
+# to 25.6 GB for 1.0 to 1.3 at eight threads, 17.5 for the grade at six, 16.6 and 14.1 for 1.5 and
+# 1.6 at four. The peaks of two targets never met there (36.4 GB at most together), so
+# SIGNOFF_MEMORY_GB leaves the system 3 GB of the machine's 47 beside the runner's own guard on free
+# memory. SIGNOFF_CORES keeps the targets' threads within the 15 cores, so the chain of 1.0 to 1.3
+# runs beside the grade, 1.5 and 1.6, one at a time.
+SIGNOFF_MEMORY_GB := 44
 SIGNOFF_CORES := 15
-signoff_memory = $(shell echo $$((5 + 2 * $(1))))
-signoff_job = --job 'name=$(1);memory=$(call signoff_memory,$(2));threads=$(2);$(if $(3),after=$(3);)command=$(MAKE) --no-print-directory signoff-$(1)'
+SIGNOFF_GB_1.0 := 26
+SIGNOFF_GB_1.1 := 26
+SIGNOFF_GB_1.2 := 26
+SIGNOFF_GB_1.3 := 26
+SIGNOFF_GB_1.4 := 18
+SIGNOFF_GB_1.5 := 17
+SIGNOFF_GB_1.6 := 15
+signoff_job = --job 'name=$(1);memory=$(SIGNOFF_GB_$(1));threads=$(2);$(if $(3),after=$(3);)command=$(MAKE) --no-print-directory signoff-$(1)'
 .PHONY: signoff-1.0 signoff-1.1 signoff-1.3
 signoff:
 	$(MAKE) metal-sources grade-sources power-sources

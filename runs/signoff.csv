@@ -39,6 +39,26 @@ plover_spw-1ghz,setup_slack_ns,0.013391
 plover_spw-1ghz,synth_cells,37981
 plover_spw-1ghz,timed_endpoints,71472
 plover_spw-1ghz,wire_length_um,402660
+plover_spw-area,bench_idle_end_ns,7455.92
+plover_spw-area,bench_idle_start_ns,3011.92
+plover_spw-area,bench_page_cycles,1271
+plover_spw-area,bench_peak_end_ns,16689.4
+plover_spw-area,bench_peak_start_ns,10321.2
+plover_spw-area,bench_quarter_end_ns,20899
+plover_spw-area,bench_quarter_start_ns,1816.38
+plover_spw-area,cell_area_um2,7198.16
+plover_spw-area,core_area_um2,27155
+plover_spw-area,die_area_um2,28628.1
+plover_spw-area,excepted_endpoints,1772
+plover_spw-area,exceptions,30
+plover_spw-area,hold_slack_ns,0.012541
+plover_spw-area,max_delays_ns,9.111
+plover_spw-area,period_ns,1.111
+plover_spw-area,power_mw,61.3704
+plover_spw-area,setup_slack_ns,0.010742
+plover_spw-area,synth_cells,37793
+plover_spw-area,timed_endpoints,71484
+plover_spw-area,wire_length_um,410349
 plover_spw-eco,bench_idle_end_ns,7455.92
 plover_spw-eco,bench_idle_start_ns,3011.92
 plover_spw-eco,bench_page_cycles,1271

@@ -86,6 +86,11 @@ def main():
             match = ITEM.match(item["text"]) if item else None
             if not match:
                 raise RunError(f"{net}: the ir check's item drop/{net} is missing or unreadable")
+            # Cells on one rail node share its drop, and the check may name any of them.
+            tied = {other for other, figure in worst[net].items() if figure[0] == drop}
+            if match.group(4) in tied:
+                name = match.group(4)
+                _, _, x, y = worst[net][name]
             if match.group(4) != name or abs(float(match.group(3)) - drop * 1e3) > 0.05:
                 raise RunError(f"{net}: the ir check names {match.group(4)} at {match.group(3)} mV, "
                                f"the voltage file {name} at {drop * 1e3:.3f} mV")
