@@ -6,6 +6,49 @@ query-offload card's ASIC, once per query pipeline. These notes cover what the
 chip team must provide around it and what it must do with it. Ports, registers
 and formats are in the interface note (Plover-SPW interface).
 
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5's design laid out again at 900 MHz for the card's
+next revision, in a slot a fifth smaller than 1.0's (plan, section Release 1.6
+outline). The sources, netlist, bench and cases are 1.5's, so function,
+registers, throughput (1,271 cycles a page) and ID 0x53505703 are 1.5's, and
+software cannot tell them apart. What differs for the chip team:
+
+* Outline. The die is 207.090 x 138.240 um (28,628.1 um2, 1.498 to 1), the
+  core 202.770 x 133.920 um with 2.16 um margins, and utilization 67.4%. The
+  twelve page-buffer, head and chain memories stand along the north edge in
+  1.0's order and spacing from x = 9.41 um, and the two transpose banks stand
+  side by side in the strip below, flush with the south edge (bank 0 in MY at
+  9.41 um, bank 1 in R0 at 41.13 um).
+* Pins. Every port keeps its 1.0 edge, order and layer: column stream west
+  on M4 (29.676 to 48.396 um), AXI east on M4 (1.980 to 50.508 um), ring,
+  clocks, resets and scan south on M5 (2.028 to 204.684 um), at least 0.096 um
+  apart on the tracks. ``scan_in[6]`` to ``scan_in[9]`` moved 23.04 um west
+  with the die's east edge. The pin table is ``views/area/plover_spw_pins.csv``.
+* LEF abstract. ``views/area/plover_spw.lef``, 464 pins with 9 obstruction
+  layers, signals on M2 to M7 and the grid on M8 and M9, as 1.0's.
+* Bump sites. Bumps stay at 25 + 50 i um from the die origin, VDD in even
+  columns: 6 VDD at x = 25 and 125 um and 6 VSS at x = 75 and 175 um, rows at
+  25, 75 and 125 um (1.0 has 9 and 6). Static drop at 61.37 mW of peak-window
+  power is 1.66% on VDD and 1.62% on VSS.
+* Timing models. ``views/area/plover_spw_MODE_CORNER.lib`` for func, shift and
+  mbist at SS and FF, from the 1.6 layout, with 1.5's arcs at other pin
+  places. Setup at SS is +10.7 ps in func and mbist, hold at FF +12.5 ps.
+* Power. Sign-off's peak-window power is 61.37 mW (1.5: 61.17), the own power
+  check 9.28, 3.27 and 0.45 mW of standard cells at peak, quarter load and
+  idle, and the memories' Liberty power 1.5's.
+* Clock tree. Insertion 383.9 ps and spread 88.2 ps at SS (1.5: 422.4 and
+  89.5 ps). The head banks' two clocks stand up to 14.1 ps apart.
+* Scan and spares. 16 chains, the longest 611 stages, stitched on the 1.6
+  placement, so 1.5 patterns do not apply. 40 spare groups (520 cells) of
+  1.2's kinds on a 20 um grid, all idle.
+* What stays 1.5's: the register map, the memory activity and its figures,
+  the constraints by mode, the shift-mode hold stage and the reset and test
+  behaviour. ``make handoff RELEASE=1.6`` packages the release into
+  ``build/handoff-1.6/``.
+* The figures are those of the release run r32.
+
 Release 1.5
 -----------
 

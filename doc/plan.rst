@@ -1198,6 +1198,13 @@ then serves a region 130 um wide, as 1.5's VSS column at 75 um served 123 um.
 Both rails are therefore expected at 2.0 to 2.3%, against 2.4%, a thin margin
 that the first full pass measures.
 
+Sign-off measured 1.66% on VDD and 1.62% on VSS on the first layout (run
+r32), with the worst points at the memories in the band (a cell in the head
+banks' channel beside head bank 3 on VDD, page buffer 0 on VSS), not at the
+die's edges. The drop is set by the memories' own current near their supply
+pins more than by the distance to a bump column, which the estimate above
+overrated, so the grid was kept as it is.
+
 Spares
 ~~~~~~
 
@@ -1231,4 +1238,8 @@ should hold. The paths that move are:
   which carries the same east-west traffic (500 ps outside the block).
 
 The first placement is judged on these paths and on global-route overflow in
-the strip and in the rows above the transpose banks, against 1.5's.
+the strip and in the rows above the transpose banks, against 1.5's. On the
+first layout (run r30) every moved class routed with more slack than in 1.5,
+and 3 gcell edges above the pair and 1 in its channel overflowed by one or two
+tracks with free tracks beside them, so the outline and arrangement were
+kept.

@@ -78,6 +78,12 @@ leave out filler cells.
      - `release 1.5 with the shift-mode hold stage, whole sign-off <r28_power_signoff.rst>`_
    * - r29
      - `release 1.5 <r29_release.rst>`_
+   * - r30
+     - `first release 1.6 layout in the smaller outline <r30_area_first.rst>`_
+   * - r31
+     - `memory of one sign-off run <r31_signoff_memory.rst>`_
+   * - r32
+     - `release 1.6, and make signoff as one run <r32_release.rst>`_
    * - mutant 7
      - `the window that r12 named does not exist; proof undecided <mutant7_window.rst>`_
    * - checks
@@ -108,3 +114,7 @@ release 1.5's layout at 900 MHz; their timing is the flow's own after the ECO
 stage on the extracted layout, before the shift-mode hold stage, which r28
 added (three cells). ``power.png`` is the routed 1.5 layout (``make
 power-picture``, r28).
+r30 and r32 are release 1.6's layout in the smaller outline, with the same
+kind of timing figures as r27 to r29; r32 rebuilt r30's layout byte for byte
+from a fresh clone. r31 measured memory and has no layout row. ``area.png`` is
+the routed 1.6 layout (``make area-picture``, r30).

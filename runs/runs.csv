@@ -26,3 +26,4 @@ r27,627abd1+eco+metal+power,final,-0.2,-0.2,14.8,0.0989,0,46242,7163.5,0.3
 r28,627abd1+eco+metal+power,final,-0.2,-0.2,14.8,0.0989,0,46245,7163.7,0.3
 r29,627abd1+eco+metal+power,final,-0.2,-0.2,14.8,0.0989,0,46245,7163.7,0.3
 r30,627abd1+eco+metal+power,final,3.1,0.0,15.7,0.0995,0,46550,7198.2,0.5
+r32,627abd1+eco+metal+power,final,3.1,0.0,15.7,0.0995,0,46550,7198.2,0.5
