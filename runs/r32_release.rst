@@ -202,3 +202,27 @@ the worst VDD drop, and the check named another of them than the voltage
 file's first. The report now accepts any cell tied at the worst drop
 (618cd77); a copy of the check's report that names a cell 0.04 mV better
 still fails it.
+
+CI
+--
+
+``make ci`` on a fresh clone of 5242291, with an empty HOME, beside the 1.6
+``--release`` run (13 GB, four threads), so not on an idle machine:
+
+::
+
+   ci: benches took 1376 s
+   ci: flow-1.0 took 644 s
+   ci: flow-1.4 took 715 s
+   ci: flow-1.5 took 717 s
+   ci: flow-1.6 took 673 s
+   ci: all parts took 1376 s
+
+It passed in 23.0 minutes, 3.0 over the 20-minute aim. The benches take the
+time: the 1.0, 1.1 and 1.3 benches with their mutants one after the other,
+while each flow part ends within 12 minutes. A first CI run at 317ba56 failed
+in 10 minutes: the patched copies of the sources carry ``tests/``, and with
+``tests/`` made a package their unit-test runs found the job runner's test
+without its script. 5242291 runs that test by name instead. The CI of the
+previous landing (86b77bb) took 1,208 s on an idle machine; this one was not
+measured idle, and that is listed.
