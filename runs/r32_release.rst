@@ -226,3 +226,20 @@ in 10 minutes: the patched copies of the sources carry ``tests/``, and with
 without its script. 5242291 runs that test by name instead. The CI of the
 previous landing (86b77bb) took 1,208 s on an idle machine; this one was not
 measured idle, and that is listed.
+
+Hand-off and release bars
+-------------------------
+
+::
+
+   signoff run signoff/plover_spw_area.toml --release -j 4   (10:31 to 11:36)
+   SIGNOFF PASS plover_spw-area: 31 passed; not applicable: frozen, antenna, levels
+   PASS  record 22 of 22   PASS  faults 2 of 2   PASS  goals 4 of 4 (die 28,628.1 um2, power 61.37 mW)
+   PASS  mutants 2 of 2: all 28 of 30, control 17 of 20 without the gate-probe bench
+   make handoff RELEASE=1.6 (at 60d05b8, after the IR report fix)
+   handoff_readme: 21 files listed in build/handoff-1.6/README.txt
+
+The first hand-off at f9ebd0c stopped on the IR report (above). At 60d05b8 it
+built the GDS, LEF abstract and pin table, six timing models, both netlists,
+SPEF at SS and FF, the SDC of each mode and the power and IR reports, from
+the signed-off database without running sign-off again.
