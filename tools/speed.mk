@@ -1,0 +1,9 @@
+# RELEASE 1.7 (laypnr)
+# The report of the chain banks' clock-gate enable paths reads a saved database and writes nothing
+# back, so it ends with the budget stage's checks.
+PNR_CHECKS_gate_path = $(PNR_CHECKS_budget)
+
+# Release 1.7's shift-mode hold stage is release 1.5's with the grade's margin, so it ends with the
+# same checks and lets the same two messages pass.
+PNR_CHECKS_shift_hold_grade = $(PNR_CHECKS_shift_hold)
+PNR_ALLOW_shift_hold_grade = $(PNR_ALLOW_shift_hold)
