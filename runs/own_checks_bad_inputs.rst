@@ -308,7 +308,10 @@ The checks and guards added for release 1.6 were each run once on a bad input
      - the derivative's placement with a 23 um pitch
      - exit 1, ``38 groups on the grid and beside the units, but 1% of 46098
        cells asks for about 44``
-   * - ``scripts/schedule_jobs.py`` (``tests/test_schedule_jobs.py``)
+   * - ``scripts/schedule_jobs.py`` (``tests/test_schedule_jobs.py`` at
+       commit 94af0d2; the test was removed in release 1.7, since the
+       requirements put tests of the build scripts out of scope, and the
+       runner's evidence is now its recorded run)
      - 17 broken copies of the runner, one change each: the memory limit,
        the thread limit or ``after`` ignored, an oversized job started beside
        others, a stop at the first failure, only a job's first process
