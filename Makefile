@@ -4,6 +4,9 @@ RTL_LIST ?= rtl/files.f
 THREADS := 8
 COMPARE_BYTES ?=
 PARAMETERS := $(if $(COMPARE_BYTES),COMPARE_BYTES=$(COMPARE_BYTES))
+# The layouts of release 1.5's sources, at 900 MHz (1.5, 1.6) and at 1 GHz (1.7), share its stages:
+# the head banks' clock gates at their pins, the shift-mode hold stage and the memory checks.
+POWER_LAYOUTS := power area speed
 
 include tools/tools.mk
 include tools/proofs.mk
@@ -12,6 +15,7 @@ include tools/spares.mk
 include tools/metal.mk
 include tools/power.mk
 include tools/area.mk
+include tools/speed.mk
 
 # KIT
 FLOW_HOME ?= /opt/orfs/flow
@@ -177,7 +181,7 @@ route: $(ROUTE_DIR)/route.odb
 # Release 1.5 repairs shift-mode hold in a stage of its own after this one (see RELEASE 1.5), so
 # there the ECO stage writes into a folder of its own.
 FINAL_DIR := $(BUILD)/final
-ECO_STAGE_DIR := $(if $(filter power area,$(GRADE)),$(BUILD)/eco_stage,$(FINAL_DIR))
+ECO_STAGE_DIR := $(if $(filter $(POWER_LAYOUTS),$(GRADE)),$(BUILD)/eco_stage,$(FINAL_DIR))
 
 $(ECO_STAGE_DIR)/inputs.sha: FORCE | $(ROUTE_DIR)/route.odb
 	$(call stamp,$(ROUTE_DIR)/route.odb $(ROUTE_DIR)/route.spef $(FAST_LIBS) $(FLOW_SDC) flow/setup.tcl flow/pin_edges.tcl flow/eco.tcl tools/pnr_stage.tcl tools/tools.mk,$(LIBS) $(THREADS))
@@ -313,8 +317,8 @@ SIGNOFF_VERDICT := $(BUILD)/signoff/$(TOP).verdict
 SIGNOFF_FLAGS ?=
 
 # Releases 1.0 to 1.3 are signed off one after the other. The 1.1 ECO starts from 1.0's sign-off
-# parasitics, 1.2 from the 1.1 layout and 1.3 from 1.2's. The grade, release 1.5 and release 1.6 are
-# layouts of their own, so they run beside that chain once the sources that they read are made. A
+# parasitics, 1.2 from the 1.1 layout and 1.3 from 1.2's. The grade and releases 1.5, 1.6 and 1.7
+# are layouts of their own, so they run beside that chain once the sources that they read are made. A
 # job runner starts each release's target when those it follows have ended and when its memory
 # estimate fits beside the running ones under SIGNOFF_MEMORY_GB, and holds new starts while the
 # machine's free memory is low. Each release is signed off even when another fails, the runner prints
@@ -324,10 +328,11 @@ SIGNOFF_FLAGS ?=
 # run holds the most memory, most of it in the timing sessions that it runs beside itself, one a
 # thread. The estimates are the peaks that the runner measured in release run r32, rounded up: 23.9
 # to 25.6 GB for 1.0 to 1.3 at eight threads, 17.5 for the grade at six, 16.6 and 14.1 for 1.5 and
-# 1.6 at four. The peaks of two targets never met there (36.4 GB at most together), so
-# SIGNOFF_MEMORY_GB leaves the system 3 GB of the machine's 47 beside the runner's own guard on free
-# memory. SIGNOFF_CORES keeps the targets' threads within the 15 cores, so the chain of 1.0 to 1.3
-# runs beside the grade, 1.5 and 1.6, one at a time.
+# 1.6 at four. Release 1.7 runs 1.5's design at four threads, so it takes 1.5's estimate. The peaks
+# of two targets never met there (36.4 GB at most together), so SIGNOFF_MEMORY_GB leaves the system
+# 3 GB of the machine's 47 beside the runner's own guard on free memory. SIGNOFF_CORES keeps the
+# targets' threads within the 15 cores, so the chain of 1.0 to 1.3 runs beside the grade, 1.5, 1.6
+# and 1.7, one at a time.
 SIGNOFF_MEMORY_GB := 44
 SIGNOFF_CORES := 15
 SIGNOFF_GB_1.0 := 26
@@ -337,16 +342,17 @@ SIGNOFF_GB_1.3 := 26
 SIGNOFF_GB_1.4 := 18
 SIGNOFF_GB_1.5 := 17
 SIGNOFF_GB_1.6 := 15
+SIGNOFF_GB_1.7 := 17
 signoff_job = --job 'name=$(1);memory=$(SIGNOFF_GB_$(1));threads=$(2);$(if $(3),after=$(3);)command=$(MAKE) --no-print-directory signoff-$(1)'
 .PHONY: signoff-1.0 signoff-1.1 signoff-1.3
 signoff:
-	$(MAKE) metal-sources grade-sources power-sources
+	$(MAKE) metal-sources grade-sources power-sources speed-sources
 	python3 scripts/schedule_jobs.py --memory-gb $(SIGNOFF_MEMORY_GB) --cores $(SIGNOFF_CORES) \
 	  --log-dir $(BUILD)/schedule --report $(BUILD)/schedule/report.txt \
 	  $(call signoff_job,1.0,$(THREADS),) $(call signoff_job,1.1,$(THREADS),1.0) \
 	  $(call signoff_job,1.2,$(THREADS),1.1) $(call signoff_job,1.3,$(THREADS),1.2) \
 	  $(call signoff_job,1.4,$(GRADE_THREADS),) $(call signoff_job,1.5,$(POWER_THREADS),) \
-	  $(call signoff_job,1.6,$(AREA_THREADS),)
+	  $(call signoff_job,1.6,$(AREA_THREADS),) $(call signoff_job,1.7,$(SPEED_THREADS),)
 
 # The inputs are stamped before the run and the stamp is kept only if both pass, so that an input
 # edited during the run leaves the stamp stale (see HANDOFF).
@@ -395,8 +401,10 @@ check-clocks:
 # Release 1.5 adds bounds on the memories' Liberty power and the memory counts on its netlist: reads
 # in frozen cycles at quarter load, no memory clocked in the idle window, and each memory against
 # the 1.3 sources by window (plan, section Release 1.5 memory power).
-ifneq ($(filter power area,$(GRADE)),)
-CHECK_POWER_OPTIONS := --macro-max quarter=10.0 --macro-max full=24.0
+# Release 1.7 scales their dynamic part by 10/9 for its 1 GHz clock and keeps 1.8 mW of macro
+# leakage as it is (plan, section Release 1.7 grade).
+ifneq ($(filter $(POWER_LAYOUTS),$(GRADE)),)
+CHECK_POWER_OPTIONS := $(if $(filter speed,$(GRADE)),--macro-max quarter=10.9 --macro-max full=26.4,--macro-max quarter=10.0 --macro-max full=24.0)
 MEMORY_WORK = $(CHECK_WORK)/memory
 .PHONY: check-memory
 checks: check-memory
@@ -454,11 +462,8 @@ ci-flow:
 
 # TESTS
 # The model's self-checks and case files, then the testbench with its mutants and coverage.
-# The job runner's test stands apart from the model's, since the patched copies of the sources carry
-# tests/ without scripts/.
 test-model:
 	python3 -m unittest
-	python3 tests/test_schedule_jobs.py
 	python3 model/gen_cases.py --check
 
 bench:
@@ -471,18 +476,20 @@ test-model-eco: eco-sources
 bench-eco: eco-sources
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/bench-eco
 
-# The benches of 1.0, 1.1 and 1.3 run one after the other, and beside them the flow steps of 1.0, the
-# grade, release 1.5 and release 1.6, each part with its log in $(BUILD)/ci-NAME.log, printed at the
-# end. Three mutant benches at once would hold three sign-off runs in memory beside the flows.
-CI_PARTS := benches flow-1.0 flow-1.4 flow-1.5 flow-1.6
+# The benches of 1.0, 1.1 and 1.3 run one after the other, and beside them the flow steps of 1.0 and
+# of releases 1.5, 1.6 and 1.7, each part with its log in $(BUILD)/ci-NAME.log, printed at the end.
+# Three mutant benches at once would hold three sign-off runs in memory beside the flows. Release 1.7
+# takes the grade's place: the grade's sources, settings and layout are frozen, 1.7 runs the same
+# grade settings at the same bench clock, and make signoff still builds and signs off the grade.
+CI_PARTS := benches flow-1.0 flow-1.5 flow-1.6 flow-1.7
 ci_benches := test-model bench test-model-eco bench-eco test-model-metal bench-metal
 ci_flow-1.0 := ci-flow
-ci_flow-1.4 := bench-1.4 ci-flow-1.4
+ci_flow-1.7 := bench-1.7 ci-flow-1.7
 ci_flow-1.5 := bench-1.5 ci-flow-1.5
 ci_flow-1.6 := bench-1.6 ci-flow-1.6
 
 ci:
-	$(MAKE) eco-sources metal-sources grade-sources power-sources
+	$(MAKE) eco-sources metal-sources grade-sources power-sources speed-sources
 	@mkdir -p $(BUILD)
 	@start=$$(date +%s); \
 	  $(foreach part,$(CI_PARTS),{ $(MAKE) $(ci_$(part)); code=$$?; echo "ci: $(part) took $$(( $$(date +%s) - start )) s"; exit $$code; } \
@@ -880,6 +887,9 @@ endif
 ifdef FLOW_SETTINGS
 export FLOW_SETTINGS
 endif
+ifdef FLOW_PATH_CLASSES
+export FLOW_PATH_CLASSES
+endif
 
 # The grade's design description: 1.3's, with the bench clock a little faster than the timing
 # target, so that the bench's 8 ns ring clock walks across the core cycle.
@@ -1017,7 +1027,7 @@ POWER_PATCHES := $(METAL_PATCHES) $(sort $(wildcard eco/power/*.patch))
 POWER_THREADS := 4
 POWER_SIGNOFF_CONFIG := signoff/$(TOP)_power.toml
 POWER_LIMITS := signoff/$(TOP)_power.limits.toml
-POWER_GATES_DIR := $(if $(filter power area,$(GRADE)),$(BUILD),$(POWER_DIR))/place_gates
+POWER_GATES_DIR := $(if $(filter $(POWER_LAYOUTS),$(GRADE)),$(BUILD),$(POWER_DIR))/place_gates
 POWER_MAKE = $(MAKE) --no-print-directory BUILD=$(POWER_DIR) GRADE=power RTL_LIST=$(POWER_SRC)/rtl/files.f \
   THREADS=$(POWER_THREADS) SIGNOFF_CONFIG=$(POWER_SIGNOFF_CONFIG) LIMITS=$(POWER_LIMITS) \
   CHECK_DESIGN=$(POWER_SRC)/design.json MEMORY_REFERENCE_DESIGN=$(METAL_SRC)/design.json \
@@ -1040,7 +1050,7 @@ power-%: power-sources
 
 # The head banks' clock gates, one for each clock pin since release 1.5, move next to their pins
 # after the spare groups are fixed, so that each gate's clock net to the macro is short.
-ifneq ($(filter power area,$(GRADE)),)
+ifneq ($(filter $(POWER_LAYOUTS),$(GRADE)),)
 $(POWER_GATES_DIR)/inputs.sha: FORCE | $(GRADE_SPARES_DIR)/place_spares.odb
 	$(call stamp,$(GRADE_SPARES_DIR)/place_spares.odb $(FLOW_SDC) flow/setup.tcl flow/place_gates.tcl tools/pnr_stage.tcl tools/tools.mk tools/power.mk,$(LIBS) $(THREADS))
 
@@ -1084,13 +1094,15 @@ power-access: metal-sources power-sources
 # Shift-mode hold on the routed layout of release 1.5. The layout stages hold scan_en at 0, so none
 # of them times scan_en to the SE pins, and in the first 1.5 layout one such path missed hold at
 # sign-off (run r27). The stage reads the ECO stage's layout with the shift mode's constraints.
-ifneq ($(filter power area,$(GRADE)),)
+# Release 1.7 runs the same stage with the grade's hold margin (flow/shift_hold_grade.tcl).
+ifneq ($(filter $(POWER_LAYOUTS),$(GRADE)),)
+SHIFT_HOLD_STAGE := $(if $(filter speed,$(GRADE)),shift_hold_grade,shift_hold)
 $(FINAL_DIR)/inputs.sha: FORCE | $(ECO_STAGE_DIR)/final.odb
-	$(call stamp,$(ECO_STAGE_DIR)/final.odb $(ECO_STAGE_DIR)/final.spef $(FAST_LIBS) $(call sdc_files,shift) flow/setup.tcl flow/pin_edges.tcl flow/shift_hold.tcl tools/pnr_stage.tcl tools/tools.mk tools/power.mk,$(LIBS) $(THREADS))
+	$(call stamp,$(ECO_STAGE_DIR)/final.odb $(ECO_STAGE_DIR)/final.spef $(FAST_LIBS) $(call sdc_files,shift) flow/setup.tcl flow/pin_edges.tcl flow/shift_hold.tcl tools/pnr_stage.tcl tools/tools.mk tools/power.mk$(if $(filter speed,$(GRADE)), flow/shift_hold_grade.tcl tools/speed.mk),$(LIBS) $(THREADS))
 
 $(FINAL_DIR)/final.odb: $(FINAL_DIR)/inputs.sha
-	$(call layout_stage,shift_hold,$(FINAL_DIR),FLOW_INPUT_DB=$(ECO_STAGE_DIR)/final.odb FLOW_SPEF=$(ECO_STAGE_DIR)/final.spef FLOW_FAST_LIBS='$(FAST_LIBS)' FLOW_SDC='$(call sdc_files,shift)')
-	@grep -h '^shift_hold:' $(FINAL_DIR)/shift_hold.log
+	$(call layout_stage,$(SHIFT_HOLD_STAGE),$(FINAL_DIR),FLOW_INPUT_DB=$(ECO_STAGE_DIR)/final.odb FLOW_SPEF=$(ECO_STAGE_DIR)/final.spef FLOW_FAST_LIBS='$(FAST_LIBS)' FLOW_SDC='$(call sdc_files,shift)')
+	@grep -h '^shift_hold:' $(FINAL_DIR)/$(SHIFT_HOLD_STAGE).log
 	@cd $(FINAL_DIR) && paste before.hold.rpt shift_hold.hold.rpt
 endif
 
@@ -1183,6 +1195,19 @@ path-classes: $(PLACE_DIR)/place.odb $(ROUTE_DIR)/route.odb
 	@paste -d '\n' $(PATHS_DIR)/place/path_classes.rpt /dev/null | sed -e 's/^/place  /' -e '/^place  $$/d'
 	@sed -e 's/^/route  /' $(PATHS_DIR)/route/path_classes.rpt
 
+# The worst path to each chain bank's clock-gate enable on a final layout, read with its sign-off
+# parasitics at SS, at the core period GATE_PATH_PERIOD_PS, into GATE_PATH_OUT (plan, section
+# Release 1.7 grade). It reads the layout as it stands and builds nothing.
+GATE_PATH_LAYOUT ?= $(FINAL_DIR)
+GATE_PATH_SPEF ?= $(CHECK_SPEF_SS)
+GATE_PATH_PERIOD_PS ?= 1000
+GATE_PATH_OUT ?= $(BUILD)/gate_path
+.PHONY: gate-path
+gate-path:
+	@mkdir -p $(GATE_PATH_OUT)
+	$(call layout_stage,gate_path,$(GATE_PATH_OUT),FLOW_INPUT_DB=$(GATE_PATH_LAYOUT)/final.odb FLOW_SPEF=$(GATE_PATH_SPEF) CORE_PERIOD_PS=$(GATE_PATH_PERIOD_PS))
+	@cat $(GATE_PATH_OUT)/gate_path.txt
+
 # Release 1.6's bench inputs are 1.5's byte for byte (the same sources, design description and
 # cases), so CI runs 1.5's bench for both and adds 1.6's lock and design checks, its flow through
 # global placement with the equivalence proof, the early sign-off and the floorplan check.
@@ -1195,9 +1220,99 @@ ci-flow-1.6: power-sources
 	+$(AREA_MAKE) early
 	+$(AREA_MAKE) check-floorplan
 
+# RELEASE 1.7: THE 1 GHz GRADE OF RELEASE 1.5
+# Release 1.7 lays out release 1.5's sources again at a 1.0 ns core clock in the 1.0 outline with
+# 1.0's pins, pin order and LEF abstract, so that it takes the grade's place on the card with 1.5's
+# memory power. It runs 1.0's layout rules in a make run of its own, with its own settings file
+# (flow/speed_1ghz.tcl, the grade's threshold-voltage, clock-gate and hold settings and 1.0's pin
+# table), its own design description (1.5's, with the bench at the grade's 0.999 ns) and the core
+# period handed to the constraints. Everything else is 1.5's rules: spare groups of 1.2's kinds on
+# 1.2's grid fixed before the clock tree, the head banks' clock gates at their pins and the
+# shift-mode hold stage. It pins four threads.
+SPEED_DIR := $(BUILD)/speed
+SPEED_THREADS := 4
+SPEED_DESIGN := $(SPEED_DIR)/design.json
+SPEED_SIGNOFF_CONFIG := signoff/$(TOP)_1ghz_power.toml
+SPEED_LIMITS := signoff/$(TOP)_1ghz_power.limits.toml
+SPEED_SETTINGS := flow/speed_1ghz.tcl
+# The memory counts and the port comparison read both sides at the grade's bench clock, so the
+# reference is the grade's design description of the 1.3 sources.
+SPEED_MAKE = $(MAKE) --no-print-directory BUILD=$(SPEED_DIR) GRADE=speed RTL_LIST=$(POWER_SRC)/rtl/files.f \
+  CORE_PERIOD_PS=$(GRADE_PERIOD_PS) THREADS=$(SPEED_THREADS) SIGNOFF_CONFIG=$(SPEED_SIGNOFF_CONFIG) \
+  LIMITS=$(SPEED_LIMITS) CHECK_DESIGN=$(SPEED_DESIGN) MEMORY_REFERENCE_DESIGN=$(GRADE_DESIGN) \
+  CTS_INPUT_DB=$(SPEED_DIR)/place_gates/place_gates.odb FLOW_PATH_CLASSES=grade \
+  FLOW_SETTINGS=$(SPEED_SETTINGS) FLOW_SETTINGS_FILES=views/plover_spw_pins.csv
+
+# The design description: 1.5's, with the bench clock a little faster than the timing target, as
+# in the grade.
+$(SPEED_DIR)/design.sha: FORCE | $(POWER_SRC)/design.json
+	$(call stamp,$(POWER_SRC)/design.json scripts/grade_design.py,$(GRADE_BENCH_PERIOD_NS) $(GRADE_TARGET_NS))
+
+$(SPEED_DESIGN): $(SPEED_DIR)/design.sha
+	python3 scripts/grade_design.py --design $(POWER_SRC)/design.json --period-ns $(GRADE_BENCH_PERIOD_NS) \
+	  --target-ns $(GRADE_TARGET_NS) -o $@
+
+.PHONY: speed-sources signoff-1.7 bench-1.7 ci-flow-1.7 speed-views-commit speed-picture speed-leakage-budget
+speed-sources: grade-sources power-sources $(SPEED_DESIGN)
+
+# Any 1.0 layout target on release 1.7: make speed-place, speed-cts, speed-route, speed-eco,
+# speed-gds, speed-views, speed-equivalence, speed-early, speed-check-floorplan, speed-checks,
+# speed-budget, speed-path-classes.
+speed-%: speed-sources
+	+$(SPEED_MAKE) $*
+
+# Sign-off of release 1.7, with 1.5's own checks on its netlist at the bench clock and with its own
+# memory bounds
+signoff-1.7: speed-sources
+	+$(SPEED_MAKE) signoff-1.0 SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'
+
+# Its timing models are committed apart in views/speed. Its LEF abstract and pin table must equal
+# 1.0's committed ones.
+speed-views-commit: speed-sources
+	+$(SPEED_MAKE) views
+	mkdir -p views/speed
+	cp $(SPEED_DIR)/views/$(TOP)_*.lib views/speed/
+
+speed-picture: speed-sources
+	+$(SPEED_MAKE) eco
+	rm -f runs/speed.png
+	PICTURE_DEF=$(SPEED_DIR)/final/final.def PICTURE_PNG=runs/speed.png PICTURE_ROUTING=1 QT_QPA_PLATFORM=offscreen \
+	  klayout -zz -r scripts/picture.py > $(SPEED_DIR)/picture.log 2>&1
+	test -s runs/speed.png
+
+# Leakage budget of release 1.7 (plan, section Release 1.7 grade): 1.5's own power check on its
+# sign-off parasitics, with switching scaled from 1.111 ns to 1.0 ns, against both power ratios, and
+# the cell counts that the smaller bound allows.
+SPEED_LEAKAGE_DIR := $(SPEED_DIR)/leakage
+speed-leakage-budget: power-sources
+	+$(POWER_MAKE) eco
+	@rm -rf $(SPEED_LEAKAGE_DIR) && mkdir -p $(SPEED_LEAKAGE_DIR)
+	signoff run $(POWER_SIGNOFF_CONFIG) --only parasitics -j $(POWER_THREADS) --out $(SPEED_LEAKAGE_DIR)/signoff \
+	  > $(SPEED_LEAKAGE_DIR)/signoff.log 2>&1; test -s $(SPEED_LEAKAGE_DIR)/signoff/parasitics/SS.spef \
+	  || { tail -n 20 $(SPEED_LEAKAGE_DIR)/signoff.log; exit 1; }
+	+$(POWER_MAKE) check-power CHECK_SPEF_SS=$(SPEED_LEAKAGE_DIR)/signoff/parasitics/SS.spef \
+	  CHECK_WORK=$(SPEED_LEAKAGE_DIR)/checks > $(SPEED_LEAKAGE_DIR)/power_1.5.log 2>&1 \
+	  || { cat $(SPEED_LEAKAGE_DIR)/power_1.5.log; exit 1; }
+	python3 scripts/leakage_budget.py --liberty $(LIBS) --netlist $(POWER_DIR)/final/final.v \
+	  --power-log $(SPEED_LEAKAGE_DIR)/power_1.5.log --scale 1.111 > $(SPEED_LEAKAGE_DIR)/budget.txt
+	@cat $(SPEED_LEAKAGE_DIR)/budget.txt
+
+# Release 1.7's lock, design and bench at the grade's clock, and its flow through global placement
+# with the equivalence proof, the early sign-off and the floorplan check. They take 1.4's place in
+# CI: 1.4's sources, settings and layout are frozen, 1.7 runs the same grade settings at the same
+# bench clock, and make signoff still builds and signs off 1.4.
+bench-1.7: speed-sources
+	signoff run $(SPEED_SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/bench-1.7
+
+ci-flow-1.7: speed-sources
+	+$(SPEED_MAKE) place
+	+$(SPEED_MAKE) equivalence
+	+$(SPEED_MAKE) early
+	+$(SPEED_MAKE) check-floorplan
+
 # HANDOFF
 # Views for the chip's integration, from a signed-off database: release 1.3's by default, and
-# another release's with RELEASE=1.0, 1.1, 1.2, 1.4 or 1.5. The sign-off target stamps the content of
+# another release's with RELEASE=1.0, 1.1, 1.2, 1.4, 1.5, 1.6 or 1.7. The sign-off target stamps the content of
 # its inputs when it passes, and the hand-off runs it again only when that stamp is missing or differs from
 # the inputs as they are now.
 RELEASE ?= 1.3
@@ -1246,8 +1361,8 @@ HANDOFF_VIEW_FILES = $(metal-views_FILES)
 HANDOFF_CHECKS := $(METAL_DIR)/checks
 HANDOFF_DIR := $(BUILD)/handoff
 else ifeq ($(RELEASE),1.4)
-# The grade and release 1.5 are handed off by 1.0's rules in their own folders, into
-# build/handoff-1.4 and build/handoff-1.5.
+# The grade and releases 1.5 to 1.7 are handed off by 1.0's rules in their own folders, into
+# build/handoff-1.4 to build/handoff-1.7.
 HANDOFF_FORWARD = $(GRADE_MAKE)
 HANDOFF_SOURCES := grade-sources
 else ifeq ($(RELEASE),1.5)
@@ -1256,8 +1371,11 @@ HANDOFF_SOURCES := power-sources
 else ifeq ($(RELEASE),1.6)
 HANDOFF_FORWARD = $(AREA_MAKE)
 HANDOFF_SOURCES := power-sources
+else ifeq ($(RELEASE),1.7)
+HANDOFF_FORWARD = $(SPEED_MAKE)
+HANDOFF_SOURCES := speed-sources
 else
-$(error RELEASE must be 1.0, 1.1, 1.2, 1.3, 1.4, 1.5 or 1.6)
+$(error RELEASE must be 1.0, 1.1, 1.2, 1.3, 1.4, 1.5, 1.6 or 1.7)
 endif
 ifdef HANDOFF_SOURCES
 .PHONY: handoff

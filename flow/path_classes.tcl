@@ -34,6 +34,14 @@ set classes [list \
   "compressor" [registers u_lz.*] [registers u_lz.*] \
   "head banks to chain banks" [get_cells u_lz.u_head*.u_mem] [memory_pins u_lz.u_chain*.u_mem] \
 ]
+# The 1 GHz grade of release 1.5 (FLOW_PATH_CLASSES=grade) adds the classes that its plan names:
+# the chain banks' clock-gate enables, the match extender, and the column input gates' enables.
+if {[info exists ::env(FLOW_PATH_CLASSES)] && $::env(FLOW_PATH_CLASSES) eq "grade"} {
+  lappend classes \
+    "head banks to chain gate enables" [get_cells u_lz.u_head*.u_mem] [get_pins u_lz.u_chain*.u_cg.u_icg/ENA] \
+    "into the match extender" [all_registers] [registers u_lz.u_extend.*] \
+    "column inputs to column gate enables" [get_ports col_*] [get_pins u_col_in.u_cg*.u_icg/ENA]
+}
 set report [open $::env(FLOW_OUT)/path_classes.rpt w]
 foreach {name from to} $classes {
   set ends [find_timing_paths -path_delay max -from $from -to $to -group_path_count 1 -endpoint_path_count 1]

@@ -1,0 +1,19 @@
+# SHIFT-MODE HOLD OF RELEASE 1.7
+# Release 1.5's shift-mode hold stage (flow/shift_hold.tcl), run unchanged but for its hold margin.
+# That stage times the shift mode alone and pads each endpoint within 15 ps of hold there. In the
+# first layout of release 1.7 (run r33) it padded 39 of the column unit's b_beat registers, which
+# held 6.9 to 15 ps of shift-mode hold at FF, with a buffer each, and took their functional setup
+# from the ECO's +12.5 ps to -24.5 ps, since at 1.0 ns the column input paths have no room for a
+# buffer. The margin covers the gap between the layout's own hold figures and sign-off's: on the
+# same column-unit endpoints of release 1.5, sign-off's shift-mode hold at FF read 0.1 to 1.2 ps
+# less than the stage's own report (run r32). The grade therefore pads within 5 ps of hold.
+set shift_hold_margin 5.0
+
+set stage [file join [file dirname [info script]] shift_hold.tcl]
+set handle [open $stage]
+set script [read $handle]
+close $handle
+if {[regsub -all -line {^set margin 15\.0$} $script "set margin $shift_hold_margin" script] != 1} {
+  error "shift_hold_grade: the margin line of $stage was not found once"
+}
+eval $script
