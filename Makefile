@@ -424,10 +424,14 @@ check-memory:
 .PHONY: check-ports
 checks: check-ports
 
+# The comparison copies each side's folder with its design description, so release 1.7 names copies
+# of its own (PORTS_REFERENCE_DESIGN, PORTS_CANDIDATE_DESIGN).
+PORTS_REFERENCE_DESIGN ?= $(MEMORY_REFERENCE_DESIGN)
+PORTS_CANDIDATE_DESIGN ?= $(CHECK_DESIGN)
 check-ports:
-	python3 scripts/port_compare.py --reference $(MEMORY_REFERENCE_DESIGN) --candidate $(CHECK_DESIGN) \
+	python3 scripts/port_compare.py --reference $(PORTS_REFERENCE_DESIGN) --candidate $(PORTS_CANDIDATE_DESIGN) \
 	  --work $(CHECK_WORK)/ports/old_word --jobs 2
-	python3 scripts/port_compare.py --reference $(MEMORY_REFERENCE_DESIGN) --candidate $(CHECK_DESIGN) \
+	python3 scripts/port_compare.py --reference $(PORTS_REFERENCE_DESIGN) --candidate $(PORTS_CANDIDATE_DESIGN) \
 	  --work $(CHECK_WORK)/ports/new_word --jobs 2 --candidate-regfile tests/netlist/fakeregfile_new_word.v
 endif
 
@@ -1237,9 +1241,17 @@ SPEED_LIMITS := signoff/$(TOP)_1ghz_power.limits.toml
 SPEED_SETTINGS := flow/speed_1ghz.tcl
 # The memory counts and the port comparison read both sides at the grade's bench clock, so the
 # reference is the grade's design description of the 1.3 sources.
+# The port comparison copies each side's folder with its design description, and every file that a
+# description lists must lie in that folder, which the grade's descriptions in build/grade and
+# build/speed do not (run r34). It therefore reads copies of the 1.3 and 1.5 sources of its own, each
+# with the grade's description inside.
+SPEED_PORTS_DIR := $(SPEED_DIR)/ports
+SPEED_PORTS_REFERENCE := $(SPEED_PORTS_DIR)/reference/design.json
+SPEED_PORTS_CANDIDATE := $(SPEED_PORTS_DIR)/candidate/design.json
 SPEED_MAKE = $(MAKE) --no-print-directory BUILD=$(SPEED_DIR) GRADE=speed RTL_LIST=$(POWER_SRC)/rtl/files.f \
   CORE_PERIOD_PS=$(GRADE_PERIOD_PS) THREADS=$(SPEED_THREADS) SIGNOFF_CONFIG=$(SPEED_SIGNOFF_CONFIG) \
   LIMITS=$(SPEED_LIMITS) CHECK_DESIGN=$(SPEED_DESIGN) MEMORY_REFERENCE_DESIGN=$(GRADE_DESIGN) \
+  PORTS_REFERENCE_DESIGN=$(SPEED_PORTS_REFERENCE) PORTS_CANDIDATE_DESIGN=$(SPEED_PORTS_CANDIDATE) \
   CTS_INPUT_DB=$(SPEED_DIR)/place_gates/place_gates.odb FLOW_PATH_CLASSES=grade \
   FLOW_SETTINGS=$(SPEED_SETTINGS) FLOW_SETTINGS_FILES=views/plover_spw_pins.csv
 
@@ -1253,7 +1265,16 @@ $(SPEED_DESIGN): $(SPEED_DIR)/design.sha
 	  --target-ns $(GRADE_TARGET_NS) -o $@
 
 .PHONY: speed-sources signoff-1.7 bench-1.7 ci-flow-1.7 speed-views-commit speed-picture speed-leakage-budget
-speed-sources: grade-sources power-sources $(SPEED_DESIGN)
+speed-sources: grade-sources power-sources $(SPEED_DESIGN) $(SPEED_PORTS_REFERENCE) $(SPEED_PORTS_CANDIDATE)
+
+speed_ports_patches = $(if $(filter reference,$(1)),$(METAL_PATCHES),$(POWER_PATCHES))
+.SECONDARY: $(SPEED_PORTS_DIR)/reference/inputs.sha $(SPEED_PORTS_DIR)/candidate/inputs.sha
+$(SPEED_PORTS_DIR)/%/inputs.sha: FORCE
+	$(call stamp,$(call speed_ports_patches,$*) $(ECO_BASE_FILES) scripts/eco_sources.py scripts/grade_design.py,$(GRADE_BENCH_PERIOD_NS) $(GRADE_TARGET_NS))
+
+$(SPEED_PORTS_DIR)/%/design.json: $(SPEED_PORTS_DIR)/%/inputs.sha
+	python3 scripts/eco_sources.py --out $(@D) $(call speed_ports_patches,$*)
+	python3 scripts/grade_design.py --design $@ --period-ns $(GRADE_BENCH_PERIOD_NS) --target-ns $(GRADE_TARGET_NS) -o $@
 
 # Any 1.0 layout target on release 1.7: make speed-place, speed-cts, speed-route, speed-eco,
 # speed-gds, speed-views, speed-equivalence, speed-early, speed-check-floorplan, speed-checks,
