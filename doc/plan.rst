@@ -1243,3 +1243,248 @@ first layout (run r30) every moved class routed with more slack than in 1.5,
 and 3 gcell edges above the pair and 1 in its channel overflowed by one or two
 tracks with free tracks beside them, so the outline and arrangement were
 kept.
+
+Release 1.7 grade
+-----------------
+
+Release 1.7 lays out release 1.5's sources again at a 1 GHz core clock, from
+synthesis to GDS, in the 1.0 outline with 1.0's pins, pin order and LEF
+abstract, so that it takes the grade's (1.4's) place on the card with 1.5's
+memory power. It is a new layout, not a change to the 1.4 or 1.5 database,
+and no stage or script that 1.0 to 1.6 run was changed for it. Its limits are
+the grade's with a goal on sign-off's peak-window power of at most 70.0 mW.
+
+Sources, constraints and build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Sources: 1.5's (``make power-sources``: the frozen RTL with the 1.1, 1.3
+  and 1.5 patches), judged by the locked bench and cases. No RTL change was
+  made, so ID 0x53505703, the registers, the pages and 1,271 cycles a page are
+  1.5's.
+* Design description: ``scripts/grade_design.py`` writes 1.5's with clk_core
+  at 0.999 ns in the bench and 1.0 ns as the timing target, into
+  ``build/speed/design.json``, as the grade does for 1.3's. The own checks run
+  at the bench clock, and the memory counts and the port comparison read the
+  grade's description of the 1.3 sources as their reference, so both sides of
+  each comparison run at 0.999 ns.
+* Constraints: ``CORE_PERIOD_PS=1000``, as in the grade.
+* Flow: the 1.5 flow in ``build/speed`` (``make speed-<target>``) with the
+  settings file ``flow/speed_1ghz.tcl``: the grade's flip-flops and clock
+  buffers in RVT, clock gates in RVT or LVT, hold repair with 15 ps of setup
+  margin, and 1.0's pin table; 1.2's spare groups on 1.2's grid by the same
+  query, fixed before the tree; the head banks' clock gates at their pins;
+  and 1.5's shift-mode hold stage, run with a 5 ps margin
+  (``flow/shift_hold_grade.tcl``, see Closure).
+
+The gate-enable path
+~~~~~~~~~~~~~~~~~~~~
+
+The class that the design review names first (G1) runs from a head bank's
+read data through the chain grant and ``chain_ce`` to the enable of a chain
+bank's clock gate. ``make gate-path`` reports the worst path to each chain
+gate's enable on a final layout with sign-off's SS parasitics at a chosen
+core period, with both clock paths expanded, and again with each gate swapped
+to its RVT and its LVT twin in the session (``flow/gate_path.tcl``). On 1.5's
+database at 1.111 ns it reads +6.8 ps to chain bank 2's gate, against
+sign-off's +6.4 ps for the same path (mbist, SS, run r32). The same database
+at 1.0 ns and 1.4's at 1.0 ns (both r32 databases), ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - 1.5 at 1.0 ns: head bank 3 to chain bank 2's gate
+     - 1.4 at 1.0 ns: head bank 1 to chain bank 0's gate
+   * - launch: clock arrival at the head bank's ``rclk``, through its read
+       gate (1.5) or its single gate (1.4)
+     - 420.7
+     - 409.6
+   * - register-file read to ``rdata_out``
+     - 239.8 (``rdata_out[30]``)
+     - 239.8 (``rdata_out[48]``)
+   * - chain grant and ``chain_ce`` to the gate's ``ENA``
+     - 582.3 in 20 cells (5 SLVT, 15 LVT)
+     - 511.7 in 18 cells (all SLVT)
+   * - data arrival at ``ENA``
+     - 1242.8
+     - 1161.1
+   * - capture: next edge and clock arrival at the gate's ``CLK``
+     - 1000.0 + 268.2
+     - 1000.0 + 289.0
+   * - clock uncertainty
+     - -30.0
+     - -30.0
+   * - common-path pessimism credit
+     - +16.7
+     - +9.5
+   * - gating-check setup, as laid out
+     - -116.3 (ICGx4DC, RVT)
+     - -85.4 (ICGx8DC, LVT)
+   * - slack, as laid out
+     - -104.2
+     - +21.9
+   * - the same gate in RVT: setup, slack
+     - -116.3, -104.2
+     - -115.4, -8.4
+   * - the same gate in LVT: setup, slack
+     - -87.9, -75.5
+     - -85.4, +21.9
+
+The OCV derates (cells and nets 0.95 early and 1.05 late, the memories
+0.90 and 1.10) are inside every delay of the table. The gate stands above its
+chain bank's clock pin, so its clock arrives 152.5 ps before the launching
+head bank's in 1.5 and 120.6 ps before it in 1.4; moving the gate nearer its
+macro's pin would not move its own clock, which is the capture side. The
+other three chain gates of 1.5 read -75.8 to -101.7 ps at 1.0 ns as laid out,
+and -75.8 to -81.8 ps in LVT. So the gate's threshold voltage is worth 28 ps
+on the worst path, and the rest, about 76 ps, must come from the 20 cells of
+the grant cone, which are 71 ps slower than 1.4's 18 SLVT cells: the grade's
+settings, which spend SLVT on the failing cones, are the lever, as for 1.4.
+The plan's budget near +6 ps for 1.4's settings alone assumed the 7.9 ps
+difference at 1.111 ns; the report shows that 1.5's gate is an RVT ICGx4DC
+with 30 ps more setup than 1.4's LVT gate, and its cone 15 of 20 cells LVT,
+so the figure of 1.4's layout is reached only if repair converts both. No
+gate move was made: see Closure for what the layout reached.
+
+The restatement was run beside the first layout (r33), while its clock tree
+was built, not before it.
+
+Timing budget at the first synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis at 1.0 ns gives 37,960 cells with 9,311 registers (1.4: 37,995),
+and its estimate misses the clock by 415.4 ps (1.4: 400.6). ``make
+speed-budget`` counts the endpoints below zero by unit and path group on the
+placed layout (run r33), against 1.4's of run r24:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit, group
+     - at global placement, ideal clocks: 1.7
+     - 1.4
+     - with the tree built, before its repair: 1.7
+     - 1.4
+   * - ``u_lz``, clk_core
+     - 98, worst -128.6 ps
+     - 69, -85.5
+     - 20, -192.8
+     - 47, -72.7
+   * - ports, clk_core
+     - 3, -84.9
+     - 2, -74.8
+     - none
+     - none
+   * - ``u_clk_ctrl``, path delay
+     - none
+     - none
+     - 4, -73.5
+     - 4, -77.3
+   * - ``u_col_in``, clk_core
+     - none
+     - none
+     - 3, -56.5
+     - 2, -56.6
+   * - ``u_clk_ctrl``, clk_core
+     - none
+     - none
+     - 1, -9.4
+     - none
+   * - ``u_transpose``, clk_core
+     - 1, -1.8
+     - none
+     - 1, -0.4
+     - 5, -10.1
+   * - all
+     - 102 (memory pins 61, register inputs 35, ports 3, gate enables 3)
+     - 71
+     - 29 (memory pins 12, gate enables 10, register inputs 7)
+     - 58
+
+With the tree built the worst path runs from head bank 3's read data to the
+enable of page buffer 1's clock gate (``u_lz.u_copy1.u_cg``), -192.8 ps before
+repair: the same grant cone, ending at another gate that stands high in the
+tree.
+
+Leakage budget
+~~~~~~~~~~~~~~
+
+As for 1.4, faster switching raises each window's switching and internal
+power by the clock ratio, and added leakage L raises all three windows alike,
+so quarter load bounds L by (0.40 F - Q) / 0.60 and idle by
+(0.15 F - I) / 0.85. ``make speed-leakage-budget`` runs 1.5's own power check
+on its sign-off parasitics (full 9.039 mW of standard cells with 0.135 mW of
+leakage, quarter 3.231 with 0.139, idle 0.489 with 0.157), scales it by 1.111
+and reads the default leakage of every cell in the SS Liberty (run r33)::
+
+   scaled by 1.1110: full 10.027 mW, quarter 3.574 mW (35.6%), idle 0.525 mW (5.2%)
+   quarter load allows 0.728 mW more leakage, idle 1.151 mW; the quarter-load bound holds: 0.728 mW
+   NAND2x1 leaks 1.02, 7.24 and 46.29 nW in RVT, LVT and SLVT
+   mean RVT logic cell of 1.5 (32512 cells): 10.62 nW more in LVT, 77.43 nW more in SLVT
+   mean cells allowed: 68535 to LVT or 9396 to SLVT
+
+Quarter load binds, at 0.728 mW: about 9,400 mean logic cells in SLVT, or
+68,500 in LVT. 1.4 used 4,269 SLVT and 3,435 LVT cells, well inside it.
+
+Power
+~~~~~
+
+The memories' clock-pin cycles are 1.5's (2.754 a cycle at quarter load and
+8.117 at peak), and each costs a ninth more power at 1 GHz. Sign-off's peak
+window is then estimated at about 10.4 mW of standard cells (1.4's, whose
+added leakage it holds), 24.4 mW of memories' Liberty power (1.5's 22.1 mW
+with its 1.8 mW of leakage apart and the rest times 10/9) and 33.4 mW of the
+specification's memory estimates times 10/9, as in 1.4: about 68.2 mW against
+the goal of 70.0 mW (1.4: 73.90 mW).
+
+The own memory bounds scale the dynamic part of 1.5's by 10/9 and keep the
+1.8 mW of macro leakage as it is (G3): at most 10.9 mW of memories' Liberty
+power at quarter load and 26.4 mW at peak ((10.0 - 1.8) x 10/9 + 1.8 and
+(24.0 - 1.8) x 10/9 + 1.8, rounded down), with head and chain reads in frozen
+cycles at most 0.15 a cycle at quarter load and no memory open while idle.
+The Makefile switches these checks and the port comparison on for the layouts
+of 1.5's sources by name (1.5, 1.6 and 1.7), with 1.7's bounds. Memory power
+rests on the kit's placeholder Liberty and is an estimate. The standard-cell
+ratios keep the specification's 15% and 40%, and the SLVT share its 28%.
+
+Floorplan, grid and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1.0's outline, pins, pin order and grid, so the LEF abstract and pin table
+equal 1.0's. IR read 2.20% and 2.02% at 73.90 mW in 1.4, so near 2.0% is
+expected at about 68 mW with the grid unchanged. Spares: 43 groups, 559 cells,
+as in 1.2, 1.4 and 1.5.
+
+Closure
+~~~~~~~
+
+The grade's order was kept, and each step was judged on the layout's own
+timing after repair; a whole layout takes minutes here.
+
+1. Threshold voltage. The grade's settings as they stand, with no change:
+   the first layout (r33) came out of the ECO stage at +12.5 ps setup and
+   +6.9 ps hold, with 9.8% SLVT cells. In the final layout all four chain
+   gates are LVT (ICGx6p67DC, ICGx2, ICGx4, ICGx3), and the worst path to a
+   chain gate's enable, head bank 3's ``rdata_out[51]`` to chain bank 0's
+   gate, runs through 22 SLVT cells in 495.3 ps (1.5: 20 cells, 582.3 ps).
+   ``make gate-path`` on the final layout with sign-off's parasitics reads
+   +27.4 to +54.2 ps at 1.0 ns for the four gates (r34), against the plan's
+   near +6 ps: repair converted the whole cone, as in 1.4.
+2. Clock arrival. No step was taken; the chain gates stay where 1.5's flow
+   puts them, and no stage of 1.5 or 1.6 was edited.
+3. Hold. Hold repair keeps 15 ps of setup margin, as in the grade. 1.5's
+   shift-mode hold stage pads within 15 ps of shift-mode hold, and in r33 it
+   padded 39 column-input registers and took their functional setup to
+   -24.5 ps, since it times the shift mode alone. 1.7 runs it with a 5 ps
+   margin (``flow/shift_hold_grade.tcl``), from the gap between the stage's
+   own figures and sign-off's on 1.5's column-unit endpoints (0.1 to 1.2 ps,
+   run r32's databases); it then adds nothing, and sign-off reads +9.8 ps at
+   FF on ``u_col_in.b_beat[58]``, whose layout figure was +6.9 ps.
+4. Placement and sizing: 1.0's band and pins, unchanged.
+
+Sign-off (r34): setup +12.1 ps in func and mbist and +208.0 ps in shift at
+SS, from ``col_valid`` to the column input gate ``u_col_in.u_cg_b``, 1.4's
+worst path class (+13.4 ps); hold +9.8 ps at FF; 68.21 mW of peak-window
+power against the 70.0 mW goal (the estimate was 68.2 mW); IR 1.83% on VDD
+and 1.99% on VSS. The own memory checks read 9.26 mW at quarter load and
+23.78 mW at peak against 10.9 and 26.4 mW.

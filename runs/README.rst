@@ -84,6 +84,12 @@ leave out filler cells.
      - `memory of one sign-off run <r31_signoff_memory.rst>`_
    * - r32
      - `release 1.6, and make signoff as one run <r32_release.rst>`_
+   * - r33
+     - `first release 1.7 layout at 1.0 ns; the shift-mode hold stage's margin <r33_speed_first.rst>`_
+   * - r34
+     - `release 1.7's sign-off, own checks, release bars and hand-off in the working build <r34_speed_signoff.rst>`_
+   * - r35
+     - `CI on an idle machine <r35_ci_idle.rst>`_
    * - mutant 7
      - `the window that r12 named does not exist; proof undecided <mutant7_window.rst>`_
    * - checks
@@ -118,3 +124,9 @@ r30 and r32 are release 1.6's layout in the smaller outline, with the same
 kind of timing figures as r27 to r29; r32 rebuilt r30's layout byte for byte
 from a fresh clone. r31 measured memory and has no layout row. ``area.png`` is
 the routed 1.6 layout (``make area-picture``, r30).
+r33 and r34 are release 1.7's layout at 1.0 ns in the 1.0 outline, with the
+same kind of timing figures as r27 to r29 (the flow's own after the ECO stage
+on the extracted layout). r33's shift-mode hold stage then padded 39 column
+input paths, which the row does not show (its record does); r34's layout is
+r33's up to the ECO stage byte for byte, with nothing added after it.
+``speed.png`` is the routed 1.7 layout (``make speed-picture``, r34).

@@ -27,3 +27,5 @@ r28,627abd1+eco+metal+power,final,-0.2,-0.2,14.8,0.0989,0,46245,7163.7,0.3
 r29,627abd1+eco+metal+power,final,-0.2,-0.2,14.8,0.0989,0,46245,7163.7,0.3
 r30,627abd1+eco+metal+power,final,3.1,0.0,15.7,0.0995,0,46550,7198.2,0.5
 r32,627abd1+eco+metal+power,final,3.1,0.0,15.7,0.0995,0,46550,7198.2,0.5
+r33,627abd1+eco+metal+power,final,12.5,0.0,6.9,0.0994,0,46710,7155.4,9.8
+r34,627abd1+eco+metal+power,final,12.5,0.0,6.9,0.0994,0,46671,7152.6,9.8
