@@ -39,6 +39,26 @@ plover_spw-1ghz,setup_slack_ns,0.013391
 plover_spw-1ghz,synth_cells,37981
 plover_spw-1ghz,timed_endpoints,71472
 plover_spw-1ghz,wire_length_um,402660
+plover_spw-1ghz-power,bench_idle_end_ns,6702.29
+plover_spw-1ghz-power,bench_idle_start_ns,2706.29
+plover_spw-1ghz-power,bench_page_cycles,1271
+plover_spw-1ghz-power,bench_peak_end_ns,15122.9
+plover_spw-1ghz-power,bench_peak_start_ns,9396.59
+plover_spw-1ghz-power,bench_quarter_end_ns,18880.1
+plover_spw-1ghz-power,bench_quarter_start_ns,1720.38
+plover_spw-1ghz-power,cell_area_um2,7152.6
+plover_spw-1ghz-power,core_area_um2,34145.2
+plover_spw-1ghz-power,die_area_um2,35792.6
+plover_spw-1ghz-power,excepted_endpoints,1772
+plover_spw-1ghz-power,exceptions,30
+plover_spw-1ghz-power,hold_slack_ns,0.009834
+plover_spw-1ghz-power,max_delays_ns,9
+plover_spw-1ghz-power,period_ns,1
+plover_spw-1ghz-power,power_mw,68.2138
+plover_spw-1ghz-power,setup_slack_ns,0.012056
+plover_spw-1ghz-power,synth_cells,37946
+plover_spw-1ghz-power,timed_endpoints,71484
+plover_spw-1ghz-power,wire_length_um,390555
 plover_spw-area,bench_idle_end_ns,7455.92
 plover_spw-area,bench_idle_start_ns,3011.92
 plover_spw-area,bench_page_cycles,1271
