@@ -642,3 +642,72 @@ result.
      - first placement and global route (r30): 3 gcell edges over by one or
        two tracks in the rows above the pair and 1 in its channel, and every
        moved path class with more routed slack than 1.5
+
+Release 1.7 change review
+-------------------------
+
+Release 1.7 lays out release 1.5's sources again at 1 GHz in the 1.0 outline
+(plan, section Release 1.7 grade). The change was reviewed from the
+requirements, the plan's release 1.7 section, the grade's limits beside 1.4's
+and 1.5's, and the records of 1.4, 1.5 and 1.6 with the grade's settings, the
+1.5 patch, the sign-off configurations and the Makefile, with the budgets
+worked through by hand. No flow, timing or simulation was run in that review.
+G1 to G4 are its findings; the last column gives what was run for each and
+its result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - G1
+     - The plan said that 1.4 did not meet the clock-gate enable class and
+       moved the chain banks' gates to their clock pins. 1.4 closed 1.3's
+       path of that class (head bank 0's read to chain bank 2's gate enable,
+       +14.3 ps at 1.111 ns) with LVT gates, so 1.5's path, 7.9 ps worse,
+       should land near +6 ps with 1.4's settings. Moving the gates means
+       editing the gate placement stage that 1.5 and 1.6 run, which would
+       change their DEFs.
+     - medium
+     - The plan states 1.4's result, with the gate's threshold voltage as the
+       lever, and restates the path from the timing report line by line
+       (``make gate-path``). The 1.5 and 1.6 stages are not edited; 1.7's
+       only stage of its own is the shift-mode hold stage at its margin, and
+       no gate was moved.
+     - the restated path (plan, The gate-enable path) and the first
+       placement of 1.7 with its path classes (r33); 1.5's and 1.6's layout
+       stamps unchanged by the 1.7 commits (r34), and their DEF and GDS byte
+       for byte are left to the release run from a fresh clone
+   * - G2
+     - Any RTL change would be guarded by the port comparison against 1.5,
+       but the comparison refuses two sides at different clock periods
+       (1.111 and 0.999 ns). The memory and port checks are also switched on
+       by release name, so a new name would skip them without a message.
+     - medium
+     - No RTL change was made. Both sides of the port comparison and the
+       memory counts run at the grade's bench clock (the grade's description
+       of the 1.3 sources is their reference), and the Makefile switches the
+       memory checks on for the layouts of 1.5's sources (1.5, 1.6, 1.7) by
+       name, with 1.7's own bounds.
+     - own checks on the 1.7 netlist (r34)
+   * - G3
+     - The own memory-power bounds were scaled by 10/9 whole, leakage
+       included, which loosens 1.5's targets by about 0.2 mW.
+     - low
+     - Only the dynamic part scales: at most 10.9 mW at quarter load and
+       26.4 mW at peak, with 1.8 mW of leakage kept.
+     - own memory-power check on the 1.7 netlist (r34)
+   * - G4
+     - CI ran 1,376 s beside other work (1,208 s idle at the 1.5 landing) with
+       five parts asking 30 threads of 15 cores. A sixth part for 1.7 would
+       push it further over its 20-minute aim.
+     - medium
+     - CI stays at five parts: 1.4's bench and flow through placement leave
+       CI, since its sources, settings and layout are frozen and 1.7 runs the
+       same grade settings at the same bench clock; ``make signoff`` still
+       builds and signs off 1.4. CI is measured on an idle machine.
+     - CI measured idle, with its time by part (r35)

@@ -6,6 +6,55 @@ query-offload card's ASIC, once per query pipeline. These notes cover what the
 chip team must provide around it and what it must do with it. Ports, registers
 and formats are in the interface note (Plover-SPW interface).
 
+Release 1.7
+-----------
+
+Release 1.7 is release 1.5's design laid out again at a 1 GHz core clock, in
+the 1.0 outline with 1.0's pins, pin order and LEF abstract (plan, section
+Release 1.7 grade). It replaces the 1 GHz grade (release 1.4) on the card:
+the same slot, pins and clock, with 1.5's memory clock power. The sources,
+bench and cases are 1.5's, so function, registers, throughput (1,271 cycles a
+page) and ID 0x53505703 are 1.5's, and software cannot tell 1.7 from 1.5, 1.4
+or 1.3 by ID; the card's own records must. What differs for the chip team:
+
+* Clock and port budgets are the grade's: clk_core 1.0 ns in func and mbist,
+  clk_ring 8 ns, the shift clocks 10 ns, the column stream 720 ps outside in
+  and out, AXI 500 ps, the same uncertainty. Setup at SS is +12.1 ps in func
+  and mbist, from ``col_valid`` to the enable of the column input gate
+  ``u_col_in.u_cg_b``, as in 1.4 (+13.4 ps), and +208.0 ps in shift; hold at
+  FF is +9.8 ps in every mode (``col_data[58]`` to ``u_col_in.b_beat[58]``).
+* Views. The LEF abstract and pin table are 1.0's (``views/plover_spw.lef``,
+  ``views/plover_spw_pins.csv``), which sign-off compares with the rebuilt
+  ones. The timing models are 1.7's own, ``views/speed/plover_spw_MODE_CORNER.lib``
+  for func, shift and mbist at SS and FF, from its layout at 1.0 ns: they
+  replace ``views/grade/``. ``make handoff RELEASE=1.7`` packages the release
+  into ``build/handoff-1.7/``.
+* Power. Sign-off's peak-window power is 68.21 mW against 73.90 mW for 1.4
+  (goal: at most 70.0 mW): 57.80 mW in the memories (their Liberty power and
+  the specification's estimates times 10/9) and 10.41 mW in standard cells.
+  The own power check (SS, sign-off parasitics, bench activity at 0.999 ns)
+  gives 10.40, 3.77 and 0.67 mW of standard cells at peak, quarter load and
+  idle (36.3% and 6.5%), and the memories' Liberty power as 23.78 mW at peak
+  and 9.26 mW at quarter load, against 29.38 and 15.19 mW in 1.4. These
+  memory figures rest on the kit's placeholder Liberty and are estimates.
+* IR drop. The grid is 1.0's. Static drop at peak-window power is 1.83% on
+  VDD and 1.99% on VSS (1.4: 2.20% and 2.02%).
+* Clock tree. Insertion 408.2 ps and spread 87.9 ps at SS (1.4: 409.7 and
+  81.5 ps). The head banks' read and write clocks stand within 5.6 ps of
+  each other.
+* Scan and spares. 16 chains, the longest 611 stages, stitched on the 1.7
+  placement, so 1.4 and 1.5 patterns do not apply. 43 spare groups (559 cells)
+  of 1.2's kinds on 1.2's grid, placed before the clock tree, all idle.
+* Cells. 46,671 cells on the layout, 9.9% of the functional cells SLVT
+  (1.4: 9.2%).
+* What stays 1.5's: the register map, the memory activity (2.75 clock-pin
+  cycles a cycle at quarter load, 8.12 at peak, no memory clocked idle), the
+  head banks' gate pairs and the shift-mode hold stage (here at a 5 ps
+  margin). What stays 1.4's: the slot, the clock and port budgets, the SDC by
+  mode at 1.0 ns and the flow settings of the grade. Release 1.4 stays
+  signed off and built by ``make signoff``, for cards that carry it.
+* The figures are those of run r34.
+
 Release 1.6
 -----------
 
@@ -145,6 +194,18 @@ takes 1.0's place on the card (plan, section Release 1.4 speed grade). The
   before the clock tree, listed in ``doc/grade_spare_groups.csv``; all idle.
 * The figures are those of run r24 and of the release run r25.
 
+Open items of release 1.4 (moved from the README when release 1.7 took its
+place on the card):
+
+* 1.4 misses the plan's memory clock skew aim by up to 7.1 ps
+  (``runs/r24_pin_table.rst``).
+* The logs of r21 to r23 were lost, and their copied figures remain
+  (``runs/r21_grade_first.rst``).
+* Hand mutant 1301 is proved only with hints and after the reset rounds, and
+  its demo was not seen to fail at the block (``runs/r24_pin_table.rst``).
+* CI no longer runs 1.4's bench and flow through placement; ``make signoff``
+  still builds and signs it off.
+
 Release 1.3
 -----------
 
@@ -183,6 +244,17 @@ What the chip team sees change:
   later change.
 * Timing, power and drop of 1.3 are given in the README's targets table,
   from run r20, and in full in the targets table of that run's record.
+
+Open items of release 1.3 (moved from the README when release 1.5 took its
+place):
+
+* 1.3's one open row in ``signoff/pending`` is a tool row. The frozen check
+  counts 37 new VIA12 on M1 pins as M1 changes, and the project's stand-in,
+  ``make metal-m1``, holds drawn M1 equal to 1.2's (``runs/r19_metal.rst``).
+  The row was tried again with sign-off 1.6d in run r34 and stays open with
+  the same 37 changes.
+* The 1.3 change was timed at global route on estimates, so only sign-off
+  checks it (``runs/r19_metal.rst``).
 
 Release 1.2
 -----------
@@ -224,6 +296,11 @@ pins, pin order, outline and LEF abstract are 1.1's.
   the constraints (see Timing models). A chip team that took the 1.0 views
   from 4aea4b0 should take the models again.
 
+Open items of release 1.2:
+
+* The spare sites rest on a model of the router's rules, and the 43 tie nets
+  bound the rerouted goal (``runs/r16_spares.rst``).
+
 Release 1.1
 -----------
 
@@ -249,6 +326,26 @@ ECO on the routed 1.0 database, which changes this for the chip team:
   are unchanged.
 * Timing, power and drop of 1.1 are given in the targets table of the
   record of run r15.
+
+Open items of release 1.1:
+
+* The 1.1 ECO's cut points came from random simulation, and only the
+  equivalence check proves the patch (``runs/r14_eco.rst``).
+* Scan chain 2 has 624 stages since 1.1, against 610 in 1.0 (Scan and test).
+
+Release 1.0
+-----------
+
+Release 1.0 is the first release, described by the sections below. Its open
+items:
+
+* Mutant 7 survives every bench, and its proofs ended undecided
+  (``runs/mutant7_window.rst``, ``runs/r12_signoff.rst``).
+* Mutants 26 and 97 are proved equivalent, and 96 and 110 fall only to the
+  gate-probe bench, which a release does not count (``runs/r12_signoff.rst``,
+  ``runs/r16_spares.rst``, ``runs/r17_release.rst``).
+* Setup margins at 900 MHz are small, from head bank 0's read data
+  (``runs/r12_signoff.rst``, Worst paths).
 
 Clocks and resets
 -----------------
@@ -566,13 +663,13 @@ have changed since the last run.
 Make targets by release
 -----------------------
 
-``make signoff`` builds and signs off releases 1.0 to 1.6 in one run. A job
+``make signoff`` builds and signs off releases 1.0 to 1.7 in one run. A job
 runner (``scripts/schedule_jobs.py``) starts 1.1, 1.2 and 1.3 each after the
-one before and the grade, 1.5 and 1.6 beside that chain, as far as their
-memory estimates fit under ``SIGNOFF_MEMORY_GB`` (40) and their threads under
+one before and the grade, 1.5, 1.6 and 1.7 beside that chain, as far as their
+memory estimates fit under ``SIGNOFF_MEMORY_GB`` (44) and their threads under
 ``SIGNOFF_CORES`` (15). The logs and a report of each release's wall time and
 peak memory are in ``build/schedule/``. ``make signoff-1.0`` to ``make
-signoff-1.6`` sign off one release each. The stages of each release can also
+signoff-1.7`` sign off one release each. The stages of each release can also
 be run alone. Every result stays under ``build/``.
 
 .. list-table::
@@ -635,10 +732,20 @@ be run alone. Every result stays under ``build/``.
        ``area-check-floorplan``, ``area-path-classes``)
      - ``make area-views-commit`` (``views/area/``), ``make area-picture``
        (``runs/area.png``)
+   * - 1.7
+     - ``make speed-TARGET`` runs any 1.0 layout target on 1.5's sources at
+       1.0 ns in ``build/speed`` with the grade's settings (``speed-place``,
+       ``speed-eco``, ``speed-gds``, ``speed-views``, ``speed-checks``,
+       ``speed-check-floorplan``, ``speed-budget``, ``speed-path-classes``);
+       ``make speed-leakage-budget`` derives its leakage bound from 1.5's
+       power, and ``make gate-path`` reports the chain banks' gate-enable
+       paths of a final layout
+     - ``make speed-views-commit`` (``views/speed/``), ``make speed-picture``
+       (``runs/speed.png``)
 
 ``make handoff`` packages release 1.3 into ``build/handoff/``, and ``make
-handoff RELEASE=1.6`` (or 1.5, 1.4, 1.2, 1.1, 1.0) packages that release into
-``build/handoff-1.6/`` (``build/handoff-1.5/`` and so on). ``make density``
+handoff RELEASE=1.7`` (or 1.6, 1.5, 1.4, 1.2, 1.1, 1.0) packages that release
+into ``build/handoff-1.7/`` (``build/handoff-1.6/`` and so on). ``make density``
 reports the M5 density of the final GDS, and ``scripts/power_sources.py``
 writes the sign-off power sources from a DEF.
 

@@ -326,3 +326,33 @@ than the core, a strip lower than a transpose bank), and the path-class
 report's stop on a class with no path, which was seen only while the classes
 were first written (a class from the column unit's registers to the
 transpose banks' pins, which no path joins).
+
+Release 1.7 checks
+------------------
+
+Release 1.7 adds no check of its own: it runs 1.5's own checks with its own
+memory bounds. Its one guard, and the memory bound that 1.5 had not seen
+fail, were run on a bad input (r34).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - the margin guard of ``flow/shift_hold_grade.tcl``
+     - a copy of ``flow/shift_hold.tcl`` whose margin line reads 12.0, read
+       by the grade's stage in ``tclsh``
+     - stopped with ``the margin line of ./shift_hold.tcl was not found
+       once``; with the real file the guard passed and the stage went on to
+       1.5's script
+
+The bound of ``check_power.py --macro-max``, which 1.5 never saw fail, was
+run on the 1.7 netlist with a quarter-load bound of 5.0 mW (``make
+speed-check-power CHECK_POWER_OPTIONS='--macro-max quarter=5.0 --macro-max
+full=26.4'``, r34): ``FAIL power: 1 problems``, quarter memories 9.259 mW
+against at most 5.0 mW, exit 1. Not run on a bad input: the guards of ``flow/gate_path.tcl`` (four
+chain gate enables expected, each report line found), a report with no bar.
+The port comparison's refusal of a description whose files lie outside its
+folder was seen in the first whole 1.7 run, where it stopped the own checks
+(r34).
