@@ -163,8 +163,9 @@ sampled low, and R the first at which it is sampled high again.
 * The logic leaves reset at the edge R+3. col_ready may rise at the edge R+2,
   so the first beat can be accepted at the edge R+3. The bench offers one in
   exactly that cycle.
-* The ring node behaves alike on clk_ring: ring_out_valid is low from A+3 on,
-  and a packet whose first flit is sampled at the edge R+3 or later is handled.
+* The ring node behaves alike on clk_ring. ring_out_valid falls at the edge
+  A+3 and is sampled low from A+4 on, and a packet whose first flit is sampled
+  at the edge R+3 or later is handled.
 
 What each reset does:
 
@@ -183,9 +184,10 @@ What each reset does:
        while the core is in reset.
    * - rst_cold_n
      - everything that rst_core_n clears (AXI_ATTR returns to 0x3), and the
-       AXI master at once without a drain: AWVALID and WVALID are low from A+3
-       on. Use it at power-up and whenever the AXI fabric is reset, since the
-       fabric then owes no response.
+       AXI master at once without a drain. AWVALID and WVALID fall at the
+       edge A+3 and are sampled low from A+4 on. Use it at power-up and
+       whenever the AXI fabric is reset, since the fabric then owes no
+       response.
    * - rst_ring_n alone
      - clears the ring node only. Writer traffic and registers are unaffected,
        and AXI_ATTR keeps its value. A request that the node had handed to the
@@ -231,10 +233,13 @@ Column stream
 
 A transfer takes place at a rising clk_core edge with col_valid and col_ready
 both high. col_ready is low while MBIST runs and while both transpose banks hold
-batches that are not yet read out. It does not depend on CTRL.ENABLE, so the
-port accepts beats from the first cycle after a reset, under the schema's reset
-value (one column of 1-byte values) until the host programs another. A batch is sent column by column, in column order 0, 1, 2 and so on
-up to the schema's column count minus one. col_tag carries the column index,
+batches that are not yet read out. col_ready can also be low for a few cycles
+at a time while the transpose writes the words of beats already taken, one
+64-bit word a cycle. It does not depend on CTRL.ENABLE, so the port accepts
+beats from the first cycle after a reset, under the schema's reset value (one
+column of 1-byte values) until the host programs another. A batch is sent
+column by column, in column order 0, 1, 2 and so on up to the schema's column
+count minus one. col_tag carries the column index,
 col_end_column marks the last beat of each column and col_end_batch the last
 beat of the batch.
 
@@ -266,10 +271,11 @@ bank words are the sum over the columns of:
 A batch that needs more than 256 words, has more than 1,024 rows, has a column
 whose value count differs from column 0's, or whose tags are out of order, is
 discarded. col_ready stays high up to the beat with col_end_batch, nothing of
-the batch reaches a page, ERROR.BATCH (size) or ERROR.COLUMN (count or tag) is
-set and DROPPED counts one. A batch that fits a bank always fits a page, since
-a bank holds 2,048 bytes, so no separate row limit applies. A variable value of
-2,100 bytes therefore drops its batch.
+the batch reaches a page, ERROR.BATCH (words or rows) or ERROR.COLUMN (value
+count or tags) is set and DROPPED counts one. A batch with faults of both
+kinds sets either bit or both. A batch that fits a bank always fits a page,
+since a bank holds 2,048 bytes, so no separate row limit applies. A variable
+value of 2,100 bytes therefore drops its batch.
 
 Rows
 ----
@@ -281,7 +287,8 @@ Each row is laid out in 8-byte words:
 2. one 8-byte slot for each column in column order. A fixed value is
    zero-extended. A variable value's slot holds its offset from the row's
    first byte in bytes 0 and 1 and its length in bytes 2 and 3, and is zero
-   above. A null slot is all zero, and a null variable value has no bytes;
+   above. A null slot is all zero, and a null variable value has no bytes.
+   An empty value has length 0 and the offset at which its bytes would start;
 3. the variable values' bytes in column order, each padded with zeros to a
    multiple of 8 bytes.
 
@@ -305,10 +312,11 @@ length. A page closes:
 A page with no row is never written.
 
 Flush. Writing CTRL.FLUSH = 1 covers every batch whose last beat was accepted
-before the write reached the registers. A flush mark follows the last such
-batch. The page that holds that batch's last row closes after it, and
-STATUS.FLUSH_DONE is set once that page's header write has its response. If no
-such batch is outstanding and a page is open, it closes at once. If nothing is
+before the write reached the registers. A dropped batch counts as not covered.
+A flush mark follows the last such batch. The page that holds that batch's
+last row closes after it, and STATUS.FLUSH_DONE is set once that page's header
+write has its response. If no such batch is outstanding and a page is open, it
+closes at once. If nothing is
 open or outstanding, FLUSH_DONE is set when every earlier header has its
 response. Writing CTRL.FLUSH clears FLUSH_DONE.
 
@@ -345,6 +353,9 @@ The slot holds a 16-byte header at offset 0 and the sequences from offset 16.
        because full
    * - 14-15
      - 0x5057
+
+Each reason that applies sets its bit. Bit 4 is set for both kinds of full
+close: a row that does not fit, and less space left than the fixed row size.
 
 The header is written last, as one beat at the slot base, after every data
 burst of the page has had its response. A host that sees flags bit 0 set in a
@@ -434,10 +445,11 @@ of the fabric. From release 1.3 on, the next value of the count is::
 where load is 1 in a cycle that loads an address and response is 1 in the
 cycle after a handshake. A stray is therefore not counted, while a burst whose
 address loads in the same cycle still is. The stray sets ERROR.AXI_STRAY. If
-its BRESP is not OKAY, it also sets ERROR.AXI and flag bit 1 of the open page
-if one is open, as in earlier releases. A stray during the drain of a core
-reset is not counted either, so the drain still ends, but the registers record
-nothing while the core reset is asserted. A response taken while the cold
+its BRESP is not OKAY, it also sets ERROR.AXI and flag bit 1 of the page whose
+writes have started and whose header is not yet issued, if there is one, as in
+earlier releases. A stray during the drain of a core reset is not counted
+either, so the drain still ends, but the registers record nothing while the
+core reset is asserted. A response taken while the cold
 reset is asserted is dropped and sets nothing, since the count is cleared
 then.
 
@@ -503,21 +515,23 @@ destination equals ring_id is taken off the ring:
 * if the core is in reset, the slot is reused at once for a response with
   status ERROR.
 
-The response of a passed request (destination = the request's source, source =
-ring_id, same address and tag, read data or 0) goes into the first empty slot
-that reaches the node after the registers answer. A request that is passed when
-the core reset falls, and not answered, ends with status ERROR and is never
-carried out after the reset. A read or write of an address that the map below
-does not list gets status BAD_ADDRESS. The first such address is 0x13 (0x12 in
-release 1.0). Packets of type response, and requests for other nodes, are
-forwarded.
+A BUSY or ERROR answer has the fields of any response (destination the
+requester, source ring_id, the request's address and tag) with data 0. The
+response of a passed request carries the read data, or 0 for a write, and goes
+into the first empty slot that reaches the node after the registers answer. A
+request that is passed when the core reset falls, and not answered, ends with
+status ERROR and is never carried out after the reset. A read or write of an
+address that the map below does not list gets status BAD_ADDRESS. The first
+such address is 0x13 (0x12 in release 1.0). Packets of type response, and
+requests for other nodes, are forwarded.
 
 Registers
 ---------
 
 32-bit registers at word addresses. Bits not listed read 0 and ignore writes.
 Schema, base, slot and AXI_ATTR registers ignore writes while CTRL.ENABLE or
-STATUS.BUSY is set, and such a write sets ERROR.LOCKED.
+STATUS.BUSY is set, and such a write sets ERROR.LOCKED. A refused write, to a
+locked register or a refused START, is answered OK.
 
 .. list-table::
    :header-rows: 1
@@ -537,14 +551,16 @@ STATUS.BUSY is set, and such a write sets ERROR.LOCKED.
      - CTRL
      - RW
      - 0
-     - [0] ENABLE (the writer starts a page's AXI writes only while it is 1),
+     - [0] ENABLE (while it is 0 no page starts; a page already started is
+       written in full, and its first address can come after the clear),
        [1] FLUSH (write 1 to flush, reads 0)
    * - 0x02
      - STATUS
      - RO
      - 0
-     - [0] BUSY (a batch staged, a page open or in flight), [1] DRAIN,
-       [2] RING_FULL, [3] FLUSH_DONE, [4] INIT, [5] MBIST_RUNNING
+     - [0] BUSY (a batch being received or staged, a page open or in
+       flight), [1] DRAIN, [2] RING_FULL, [3] FLUSH_DONE, [4] INIT,
+       [5] MBIST_RUNNING
    * - 0x03
      - ERROR
      - W1C
@@ -631,9 +647,9 @@ MBIST
 
 Writing MBIST_CTRL.START = 1 starts a March C- test of all 14 memories at once
 at the core clock, if CTRL.ENABLE is 0 and STATUS.BUSY is 0. Otherwise nothing
-starts and ERROR.MBIST_REFUSED is set. While it runs, col_ready is low, the AXI
-master is idle, every memory's clock gate is open and STATUS.MBIST_RUNNING is
-set. The test is:
+starts and ERROR.MBIST_REFUSED is set. A START written while the test runs is
+ignored. While it runs, col_ready is low, the AXI master is idle, every
+memory's clock gate is open and STATUS.MBIST_RUNNING is set. The test is:
 up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0), with all-zero
 and all-one words. A memory fails on any read that differs. When it ends,
 DONE is set, PASS is set if no memory failed, and fail mask bit k is set for
@@ -669,10 +685,11 @@ Errors
      - set when
    * - 0
      - BATCH
-     - a batch needs more than 256 bank words or has more than 1,024 rows
+     - a batch is dropped for its bank words or row count (see Batch limit)
    * - 1
      - COLUMN
-     - a column's value count differs from column 0's, or a tag is out of order
+     - a batch is dropped for a column's value count or tag order (see Batch
+       limit)
    * - 2
      - AXI
      - any B response is not OKAY

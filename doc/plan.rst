@@ -226,6 +226,10 @@ Throughput
    * - specification
      - 1,400
 
+Both totals hold on incompressible data, which here means rows whose column
+values are random bytes. The row format's own zero bytes still repeat in every
+row, so no page of several rows is free of repeats.
+
 The plan first counted page-buffer writes as lost candidates rather than
 cycles. A write steals all four copies, and a lost candidate depends on when
 the assembler writes, so the compressed size would depend on timing and the
@@ -235,7 +239,7 @@ their own cycles but cover at least COMPARE_BYTES + 1 bytes each, so they only
 occur on compressible data. The transpose takes one 64-bit word a cycle and the
 row assembler makes up to 8 bytes a cycle, so neither limits the page rate.
 The bench prints ``FIGURE page_cycles N``, the mean cycles per page over at
-least four back-to-back incompressible pages after the first.
+least four back-to-back pages of such rows after the first.
 
 Clocks, resets and modes
 ------------------------
