@@ -56,7 +56,10 @@ LAYOUT_LEFS := $(TECH_LEF) $(filter-out $(LEF_DIR)/asap7_tech_1x_201209.lef,$(LE
 # CONSTRAINTS
 # Clocks, case analysis and port loads come before the port budgets, which measure the clock tree.
 SDC_ORDER := clocks modes drive column axi ring scan resets
-sdc_files = $(foreach part,$(SDC_ORDER),constraints/$(1)/$(part).sdc)
+# Releases 1.0 to 1.4 keep the functional and MBIST mode files that they were signed off with.
+SUPERSEDED_MODES = $(if $(filter $(POWER_LAYOUTS),$(GRADE)),,func mbist)
+mode_sdc = $(if $(and $(filter modes,$(2)),$(filter $(SUPERSEDED_MODES),$(1))),constraints/superseded/$(1)/modes.sdc,constraints/$(1)/$(2).sdc)
+sdc_files = $(foreach part,$(SDC_ORDER),$(call mode_sdc,$(1),$(part)))
 # Synthesis and layout read the functional mode's files with the merged mode's case analysis, so
 # that they time the functional and MBIST paths together.
 FLOW_MODE := func
@@ -248,7 +251,7 @@ include tools/views.mk
 # every arc (about 25 ps on this kit), which makes hold at the top look better than it is.
 view_mode = $(word 1,$(subst _, ,$*))
 view_corner = $(word 2,$(subst _, ,$*))
-view_sdc = $(foreach part,$(SDC_ORDER),$(if $(filter drive,$(part)),$(1)/$*/drive.sdc,constraints/$(view_mode)/$(part).sdc))
+view_sdc = $(foreach part,$(SDC_ORDER),$(if $(filter drive,$(part)),$(1)/$*/drive.sdc,$(call mode_sdc,$(view_mode),$(part))))
 view_env = FLOW_LIBS='$(VIEW_LIBS_$(view_corner))' FLOW_SDC='$(call view_sdc,$(2))' FLOW_INPUT_DB=$(1)/final.odb \
   FLOW_SPEF=$(1)/final.spef FLOW_VIEW=$@ FLOW_VIEW_NAME=$(TOP)_$* FLOW_VIEW_MODE=$(view_mode) FLOW_VIEW_CORNER=$(view_corner)
 

@@ -346,6 +346,15 @@ items:
   ``runs/r16_spares.rst``, ``runs/r17_release.rst``).
 * Setup margins at 900 MHz are small, from head bank 0's read data
   (``runs/r12_signoff.rst``, Worst paths).
+* The func and mbist modes of releases 1.0 to 1.4 hold the MBIST run
+  register the wrong way round. Their case analysis sits on the register's
+  output pin, which is QN, so their func mode, its hand-off SDC and its timing
+  models describe the MBIST configuration and their mbist mode the
+  functional one. Sign-off timed both configurations, under swapped names,
+  but a chip timed against one of these func models can let AWREADY, WREADY
+  or BVALID arrive later than the AXI unit's gate enable needs. These
+  releases keep the mode files that they were signed off with
+  (``constraints/superseded/``); releases 1.5 to 1.7 do not have the fault.
 
 Clocks and resets
 -----------------
@@ -766,7 +775,8 @@ We placed each model alone in a wrapper with the port constraints of its
 mode: the same driving cell on every input, the clock ports included, the
 same loads, and every port budget counted from the clock arrival at
 sign-off's reference register. Worst slack at a few ports in the functional
-mode, from the 1.0 database, in ps:
+mode, from the 1.0 database, in ps. That mode holds the MBIST configuration
+(section Release 1.0):
 
 .. list-table::
    :header-rows: 1

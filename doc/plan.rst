@@ -269,7 +269,12 @@ and late, and 10% on the macros, which have a typical view only. In shift both
 clock ports run at 100 MHz with scan_en and scan_mode held at 1, and each
 domain has its own chains. In mbist the core clock runs at speed and the memory
 multiplexers are held on the MBIST side by case analysis on the MBIST run
-register, which func holds the other way.
+register. Its flip-flop has only an inverted output (QN), so that pin is held
+low. func leaves the register free, because it changes in functional use: a
+register write starts the test and the test ends by itself. Its paths to
+col_ready, to every unit gate enable and to the memory wrappers are then timed
+at speed beside those of the functional configuration, and synthesis and
+layout read the same case analysis.
 
 Resets are synchronized on both edges (interface note, Resets). The third
 stage of each synchronizer is the domain's reset, and the second stage lowers

@@ -47,7 +47,7 @@ def describe(name, layout, views):
         return fixed[name]
     match = re.fullmatch(rf"sdc/{TOP}_(\w+)\.sdc", name)
     if match:
-        return (f"constraints/{match.group(1)}/*.sdc on the layout, scripts/handoff_sdc.py",
+        return (f"the sign-off configuration's {match.group(1)} mode on the layout, scripts/handoff_sdc.py",
                 "self-contained, port delays from fixed reference pins")
     match = re.fullmatch(r"power/power_(peak|quarter|idle)\.rpt", name)
     if match:

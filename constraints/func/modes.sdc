@@ -4,7 +4,7 @@ set_case_analysis 0 [get_ports scan_en]
 # Scan mode off, so the reset pins reach the logic only through their synchronizers.
 set_case_analysis 0 [get_ports scan_mode]
 
-# The MBIST run register is low, so every memory wrapper selects its functional port.
-# Synthesis keeps register polarity, so the flip-flop's output pin carries run_q itself.
-set run_register [get_cells -hierarchical *u_mbist*run_q*]
-set_case_analysis 0 [get_pins -of_objects $run_register -filter "direction == output"]
+# MBIST RUN REGISTER
+# The register is left free, because it changes in functional use: a register write starts the
+# test and the test ends by itself. Its paths to col_ready, to every unit clock-gate enable and to
+# the memory wrappers are therefore timed at speed, beside those of the functional configuration.
