@@ -7,3 +7,8 @@ PNR_CHECKS_gate_path = $(PNR_CHECKS_budget)
 # same checks and lets the same two messages pass.
 PNR_CHECKS_shift_hold_grade = $(PNR_CHECKS_shift_hold)
 PNR_ALLOW_shift_hold_grade = $(PNR_ALLOW_shift_hold)
+
+# Release 1.7's ECO stage is release 1.5's with a clock-gate step before its repair, so it ends with
+# the same checks and lets the same messages pass.
+PNR_CHECKS_eco_grade = $(PNR_CHECKS_eco)
+PNR_ALLOW_eco_grade = $(PNR_ALLOW_eco)
