@@ -349,7 +349,7 @@ SIGNOFF_GB_1.7 := 17
 signoff_job = --job 'name=$(1);memory=$(SIGNOFF_GB_$(1));threads=$(2);$(if $(3),after=$(3);)command=$(MAKE) --no-print-directory signoff-$(1)'
 .PHONY: signoff-1.0 signoff-1.1 signoff-1.3
 signoff:
-	$(MAKE) metal-sources grade-sources power-sources speed-sources
+	$(MAKE) metal-sources fixes-sources grade-sources power-sources speed-sources
 	python3 scripts/schedule_jobs.py --memory-gb $(SIGNOFF_MEMORY_GB) --cores $(SIGNOFF_CORES) \
 	  --log-dir $(BUILD)/schedule --report $(BUILD)/schedule/report.txt \
 	  $(call signoff_job,1.0,$(THREADS),) $(call signoff_job,1.1,$(THREADS),1.0) \
@@ -492,11 +492,11 @@ CI_PARTS := benches flow-1.0 flow-1.5 flow-1.6 flow-1.7
 ci_benches := test-model bench test-model-eco bench-eco test-model-metal bench-metal
 ci_flow-1.0 := ci-flow
 ci_flow-1.7 := bench-1.7 ci-flow-1.7
-ci_flow-1.5 := bench-1.5 ci-flow-1.5
+ci_flow-1.5 := bench-1.5 bench-1.5-cb4 ci-flow-1.5
 ci_flow-1.6 := bench-1.6 ci-flow-1.6
 
 ci:
-	$(MAKE) eco-sources metal-sources grade-sources power-sources speed-sources
+	$(MAKE) eco-sources metal-sources fixes-sources grade-sources power-sources speed-sources
 	@mkdir -p $(BUILD)
 	@start=$$(date +%s); \
 	  $(foreach part,$(CI_PARTS),{ $(MAKE) $(ci_$(part)); code=$$?; echo "ci: $(part) took $$(( $$(date +%s) - start )) s"; exit $$code; } \
@@ -733,6 +733,23 @@ $(METAL_SRC)/design.json: $(METAL_SRC)/inputs.sha
 
 .PHONY: metal-sources metal-synth test-model-metal bench-metal
 metal-sources: $(METAL_SRC)/design.json
+
+# MENDED 1.3 SOURCES
+# Release 1.5's sources are 1.3's with the mends in eco/fixes/ and then eco/power/ on top. The mended
+# 1.3 copy runs the same bench as 1.5, so it is the reference of 1.5's memory counts and port
+# comparison, which show that eco/power/ changes no port. Release 1.3 itself stays unmended.
+FIXES_DIR := $(BUILD)/fixes
+FIXES_SRC := $(FIXES_DIR)/src
+FIXES_PATCHES := $(METAL_PATCHES) $(sort $(wildcard eco/fixes/*.patch))
+
+$(FIXES_SRC)/inputs.sha: FORCE
+	$(call stamp,$(FIXES_PATCHES) $(ECO_BASE_FILES) scripts/eco_sources.py,)
+
+$(FIXES_SRC)/design.json: $(FIXES_SRC)/inputs.sha
+	python3 scripts/eco_sources.py --out $(FIXES_SRC) $(FIXES_PATCHES)
+
+.PHONY: fixes-sources
+fixes-sources: $(FIXES_SRC)/design.json
 
 # Synthesis of the patched RTL, the reference of equivalence for the metal change
 METAL_SYNTH_DIR := $(METAL_DIR)/synth
@@ -1030,14 +1047,14 @@ ci-flow-1.4: grade-sources
 # the grade.
 POWER_DIR := $(BUILD)/power
 POWER_SRC := $(POWER_DIR)/src
-POWER_PATCHES := $(METAL_PATCHES) $(sort $(wildcard eco/power/*.patch))
+POWER_PATCHES := $(FIXES_PATCHES) $(sort $(wildcard eco/power/*.patch))
 POWER_THREADS := 4
 POWER_SIGNOFF_CONFIG := signoff/$(TOP)_power.toml
 POWER_LIMITS := signoff/$(TOP)_power.limits.toml
 POWER_GATES_DIR := $(if $(filter $(POWER_LAYOUTS),$(GRADE)),$(BUILD),$(POWER_DIR))/place_gates
 POWER_MAKE = $(MAKE) --no-print-directory BUILD=$(POWER_DIR) GRADE=power RTL_LIST=$(POWER_SRC)/rtl/files.f \
   THREADS=$(POWER_THREADS) SIGNOFF_CONFIG=$(POWER_SIGNOFF_CONFIG) LIMITS=$(POWER_LIMITS) \
-  CHECK_DESIGN=$(POWER_SRC)/design.json MEMORY_REFERENCE_DESIGN=$(METAL_SRC)/design.json \
+  CHECK_DESIGN=$(POWER_SRC)/design.json MEMORY_REFERENCE_DESIGN=$(FIXES_SRC)/design.json \
   CTS_INPUT_DB=$(POWER_GATES_DIR)/place_gates.odb \
   FLOW_SETTINGS=flow/power_900mhz.tcl FLOW_SETTINGS_FILES=views/plover_spw_pins.csv
 
@@ -1085,12 +1102,13 @@ power-baseline: $(METAL_FINAL_DIR)/final.gds
 	@grep -v '^make' $(BASELINE_DIR)/power_1.3.log
 	@cat $(BASELINE_DIR)/memory_1.3.txt
 
-# The access count of release 1.5 on the RTL, 1.3's sources against 1.5's, by memory and window
+# The access count of release 1.5 on the RTL, the mended 1.3 sources against 1.5's with the same
+# bench, by memory and window
 ACCESS_DIR := $(POWER_DIR)/access
 .PHONY: power-access
-power-access: metal-sources power-sources
+power-access: fixes-sources power-sources
 	@mkdir -p $(ACCESS_DIR)
-	python3 scripts/memory_access.py --design $(METAL_SRC)/design.json --simulator '$(NETLIST_SIMULATOR)' \
+	python3 scripts/memory_access.py --design $(FIXES_SRC)/design.json --simulator '$(NETLIST_SIMULATOR)' \
 	  --work $(ACCESS_DIR)/1.3 --json $(ACCESS_DIR)/1.3.json > $(ACCESS_DIR)/1.3.txt 2>&1 || { cat $(ACCESS_DIR)/1.3.txt; exit 1; }
 	python3 scripts/memory_access.py --design $(POWER_SRC)/design.json --simulator '$(NETLIST_SIMULATOR)' \
 	  --work $(ACCESS_DIR)/1.5 --json $(ACCESS_DIR)/1.5.json --compare $(ACCESS_DIR)/1.3.json \
@@ -1115,7 +1133,7 @@ endif
 
 # Sign-off of release 1.5: 1.0's sign-off rule in its own folder, with its configuration, and the
 # own checks on its netlist with the memory counts beside them.
-signoff-1.5: metal-sources power-sources
+signoff-1.5: fixes-sources power-sources
 	+$(POWER_MAKE) signoff-1.0 SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'
 
 # Its timing models are committed apart in views/power. Its LEF abstract and pin table must equal
@@ -1137,6 +1155,26 @@ power-picture: power-sources
 bench-1.5: power-sources
 	signoff run $(POWER_SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/bench-1.5
 
+# Release 1.5's bench with the compressor at COMPARE_BYTES 4, the fewest that the specification
+# allows, so that the page rate is checked at both ends of the range. The page checker compares each
+# compressed length with the model's, so the copy's cases are made again at 4.
+POWER_CB4_SRC := $(POWER_DIR)/cb4
+
+$(POWER_CB4_SRC)/inputs.sha: FORCE
+	$(call stamp,$(POWER_PATCHES) $(ECO_BASE_FILES) scripts/eco_sources.py,)
+
+$(POWER_CB4_SRC)/design.json: $(POWER_CB4_SRC)/inputs.sha
+	python3 scripts/eco_sources.py --out $(POWER_CB4_SRC) $(POWER_PATCHES)
+	sed -i -e 's/^\(  parameter COMPARE_BYTES = \)16$$/\14/' $(POWER_CB4_SRC)/rtl/plover_spw.v
+	grep -q '^  parameter COMPARE_BYTES = 4$$' $(POWER_CB4_SRC)/rtl/plover_spw.v
+	rm -rf $(POWER_CB4_SRC)/tests/cases
+	cd $(POWER_CB4_SRC) && python3 model/gen_cases.py --compare-bytes 4
+
+.PHONY: bench-1.5-cb4
+bench-1.5-cb4: $(POWER_CB4_SRC)/design.json
+	signoff run $(POWER_SIGNOFF_CONFIG) -D power=$(POWER_CB4_SRC) --only design,bench -j $(THREADS) \
+	  --out $(BUILD)/signoff/bench-1.5-cb4
+
 ci-flow-1.5: power-sources
 	+$(POWER_MAKE) place
 	+$(POWER_MAKE) equivalence
@@ -1156,7 +1194,7 @@ AREA_LIMITS := signoff/$(TOP)_area.limits.toml
 AREA_SETTINGS := flow/area_900mhz.tcl
 AREA_MAKE = $(MAKE) --no-print-directory BUILD=$(AREA_DIR) GRADE=area RTL_LIST=$(POWER_SRC)/rtl/files.f \
   THREADS=$(AREA_THREADS) SIGNOFF_CONFIG=$(AREA_SIGNOFF_CONFIG) LIMITS=$(AREA_LIMITS) \
-  CHECK_DESIGN=$(POWER_SRC)/design.json MEMORY_REFERENCE_DESIGN=$(METAL_SRC)/design.json \
+  CHECK_DESIGN=$(POWER_SRC)/design.json MEMORY_REFERENCE_DESIGN=$(FIXES_SRC)/design.json \
   CTS_INPUT_DB=$(AREA_DIR)/place_gates/place_gates.odb CHECK_FLOORPLAN_SETTINGS=$(AREA_SETTINGS) \
   FLOW_SETTINGS=$(AREA_SETTINGS) FLOW_SETTINGS_FILES=views/plover_spw_pins.csv
 
@@ -1167,7 +1205,7 @@ area-%: power-sources
 	+$(AREA_MAKE) $*
 
 # Sign-off of release 1.6, with 1.5's own checks on its netlist
-signoff-1.6: metal-sources power-sources
+signoff-1.6: fixes-sources power-sources
 	+$(AREA_MAKE) signoff-1.0 SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'
 
 # Its LEF abstract, pin table and timing models are its own, committed in views/area.
@@ -1253,7 +1291,7 @@ SPEED_PORTS_REFERENCE := $(SPEED_PORTS_DIR)/reference/design.json
 SPEED_PORTS_CANDIDATE := $(SPEED_PORTS_DIR)/candidate/design.json
 SPEED_MAKE = $(MAKE) --no-print-directory BUILD=$(SPEED_DIR) GRADE=speed RTL_LIST=$(POWER_SRC)/rtl/files.f \
   CORE_PERIOD_PS=$(GRADE_PERIOD_PS) THREADS=$(SPEED_THREADS) SIGNOFF_CONFIG=$(SPEED_SIGNOFF_CONFIG) \
-  LIMITS=$(SPEED_LIMITS) CHECK_DESIGN=$(SPEED_DESIGN) MEMORY_REFERENCE_DESIGN=$(GRADE_DESIGN) \
+  LIMITS=$(SPEED_LIMITS) CHECK_DESIGN=$(SPEED_DESIGN) MEMORY_REFERENCE_DESIGN=$(SPEED_PORTS_REFERENCE) \
   PORTS_REFERENCE_DESIGN=$(SPEED_PORTS_REFERENCE) PORTS_CANDIDATE_DESIGN=$(SPEED_PORTS_CANDIDATE) \
   CTS_INPUT_DB=$(SPEED_DIR)/place_gates/place_gates.odb FLOW_PATH_CLASSES=grade \
   FLOW_SETTINGS=$(SPEED_SETTINGS) FLOW_SETTINGS_FILES=views/plover_spw_pins.csv
@@ -1270,7 +1308,7 @@ $(SPEED_DESIGN): $(SPEED_DIR)/design.sha
 .PHONY: speed-sources signoff-1.7 bench-1.7 ci-flow-1.7 speed-views-commit speed-picture speed-leakage-budget
 speed-sources: grade-sources power-sources $(SPEED_DESIGN) $(SPEED_PORTS_REFERENCE) $(SPEED_PORTS_CANDIDATE)
 
-speed_ports_patches = $(if $(filter reference,$(1)),$(METAL_PATCHES),$(POWER_PATCHES))
+speed_ports_patches = $(if $(filter reference,$(1)),$(FIXES_PATCHES),$(POWER_PATCHES))
 .SECONDARY: $(SPEED_PORTS_DIR)/reference/inputs.sha $(SPEED_PORTS_DIR)/candidate/inputs.sha
 $(SPEED_PORTS_DIR)/%/inputs.sha: FORCE
 	$(call stamp,$(call speed_ports_patches,$*) $(ECO_BASE_FILES) scripts/eco_sources.py scripts/grade_design.py,$(GRADE_BENCH_PERIOD_NS) $(GRADE_TARGET_NS))

@@ -711,3 +711,89 @@ its result.
        same grade settings at the same bench clock; ``make signoff`` still
        builds and signs off 1.4. CI is measured on an idle machine.
      - CI measured idle, with its time by part (r35)
+
+Faults of release 1.5's sources
+-------------------------------
+
+The cases below were worked through the released sources of 1.5, 1.6 and 1.7
+and each was shown failing in simulation. They are mended in eco/fixes/,
+applied to 1.3's sources before 1.5's own patch, so the three releases share
+one new layout each (run r36). M1 to M7 are these faults; the last column
+gives the bench run that failed on the unmended sources and passes now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - After SLOTS is rewritten from 2 to 4, page 3 goes to slot 1, not 3,
+       and after 8 to 2 pages go outside the ring, since the slot index only
+       steps at each page close and wraps when it equals SLOTS.
+     - serious
+     - A change of SLOTS restarts the index, which is folded from the 32-bit
+       sequence number one bit a cycle (s mod SLOTS), and no page starts
+       before the fold ends, at most 32 cycles.
+     - pages (SLOTS 16 to 5 at sequence 13, then 7 at 16)
+   * - M2
+     - A second flush, written while the first flush's page waits for its
+       header response, sees FLUSH_DONE set by that response although its
+       own batch is not yet written.
+     - serious
+     - The column input, the transpose and the row assembler report a flush
+       mark that they still hold. FLUSH_DONE is set only when no later mark
+       is on its way, so it follows the latest write.
+     - pages (a flush behind a held page, two flushes back to back, a flush
+       that covers nothing) and every flush of random
+   * - M3
+     - At COMPARE_BYTES 4, 4-byte columns in 15-row batches take 3,380 cycles
+       a page and 8-byte columns 1,414, because each full-length match starts
+       an extension that restarts the front end. S3's fix holds only at 16.
+     - serious
+     - The lane checks the byte after its compare and a match known to end
+       there is not extended. A page's extension balance bounds the restarts
+       that do not pay for themselves to under 52 cycles a page (plan,
+       Throughput). The model follows both rules.
+     - workload (rate cases of 4- and 8-byte columns at most 1,400), also
+       with the compressor at COMPARE_BYTES 4 (``make bench-1.5-cb4``)
+   * - M4
+     - Beats that the port takes at the edges just before and at the START
+       write's action are overwritten by March C-, and their page goes out
+       with a valid header over wrong data. R3's fix judges START against
+       BUSY, which sees a taken beat two edges late.
+     - serious
+     - The START write lowers col_ready at once, and START is judged one
+       edge later against BUSY and a beat waiting in the column input. A
+       refused START holds col_ready low for two cycles.
+     - mbist (a two-beat batch offered at 12 delays around the START)
+   * - M5
+     - A ring write answered ERROR across a 20-cycle core or cold reset is
+       still carried out, since the node raises its request after the reset
+       and the registers serve a request level that rose after it.
+     - serious
+     - The node raises a request only if it saw the core out of reset from
+       the take to the last flit, and then reports the registers' answer.
+       The registers refuse every request until the node has seen the reset
+       end and the request level has been low.
+     - core_reset (core and cold resets from 6 cycles before to 10 after the
+       first flit)
+   * - M6
+     - A ring reset released while a foreign slot passes lets the node send
+       that slot's later flits without its start flit. Seen in cold_reset
+       with the compressor at COMPARE_BYTES 4.
+     - serious
+     - The node leaves reset sending the rest of the slot empty.
+     - cold_reset with the compressor at COMPARE_BYTES 4
+   * - M7
+     - The func and mbist modes held the MBIST run register the wrong way
+       round, since its flip-flop has only an inverted output, and no mode
+       timed the register's own paths at speed on the final layout.
+     - serious
+     - mbist holds run_q high by its QN pin, and func leaves the register
+       free (plan, Clocks, resets and modes).
+     - the func and mbist timing models' AXI ready and BVALID setup arcs,
+       larger in func, and sign-off's func slack (r36)

@@ -165,7 +165,8 @@ sampled low, and R the first at which it is sampled high again.
   exactly that cycle.
 * The ring node behaves alike on clk_ring. ring_out_valid falls at the edge
   A+3 and is sampled low from A+4 on, and a packet whose first flit is sampled
-  at the edge R+3 or later is handled.
+  at the edge R+3 or later is handled. The rest of a slot whose first flit
+  came earlier goes on empty.
 
 What each reset does:
 
@@ -318,13 +319,18 @@ last row closes after it, and STATUS.FLUSH_DONE is set once that page's header
 write has its response. If no such batch is outstanding and a page is open, it
 closes at once. If nothing is
 open or outstanding, FLUSH_DONE is set when every earlier header has its
-response. Writing CTRL.FLUSH clears FLUSH_DONE.
+response. Writing CTRL.FLUSH clears FLUSH_DONE. A flush can be written before an
+earlier one is done. FLUSH_DONE then follows the latest write alone and stays 0
+until that flush is done, even when an earlier one completes first.
 
 Slot ring and header
 ~~~~~~~~~~~~~~~~~~~~
 
 Pages go into a ring of SLOTS slots of 8 KiB at BASE. The page with sequence
 number s goes to slot (s mod SLOTS), in order, at BASE + 8,192 x (s mod SLOTS).
+After SLOTS is written the next page goes to slot (s mod SLOTS) of the new
+count, and the writer takes up to 32 cycles to find that slot before it starts
+the page.
 PRODUCER counts headers written (mod 65,536) and CONSUMER is written by the
 host when it frees slots. The writer starts no write into a slot while
 PRODUCER - CONSUMER (mod 65,536) equals SLOTS, and STATUS.RING_FULL is set
@@ -520,7 +526,9 @@ requester, source ring_id, the request's address and tag) with data 0. The
 response of a passed request carries the read data, or 0 for a write, and goes
 into the first empty slot that reaches the node after the registers answer. A
 request that is passed when the core reset falls, and not answered, ends with
-status ERROR and is never carried out after the reset. A read or write of an
+status ERROR, in a later slot, and is never carried out after the reset. For
+a few core cycles after the node has seen a core or cold reset end, a request
+that it passes can still be answered ERROR. A read or write of an
 address that the map below does not list gets status BAD_ADDRESS. The first
 such address is 0x13 (0x12 in release 1.0). Packets of type response, and
 requests for other nodes, are forwarded.
@@ -647,8 +655,10 @@ MBIST
 
 Writing MBIST_CTRL.START = 1 starts a March C- test of all 14 memories at once
 at the core clock, if CTRL.ENABLE is 0 and STATUS.BUSY is 0. Otherwise nothing
-starts and ERROR.MBIST_REFUSED is set. A START written while the test runs is
-ignored. While it runs, col_ready is low, the AXI master is idle, every
+starts and ERROR.MBIST_REFUSED is set. START is judged one cycle after the
+write, so a beat taken up to the write's edge counts as BUSY. col_ready is low
+from the edge after the write until the decision, so a refused START holds it
+low for two cycles. A START written while the test runs is ignored. While it runs, col_ready is low, the AXI master is idle, every
 memory's clock gate is open and STATUS.MBIST_RUNNING is set. The test is:
 up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0), with all-zero
 and all-one words. A memory fails on any read that differs. When it ends,

@@ -181,7 +181,15 @@ match of offset p - c. It ends the literal run at p, and e becomes p + L unless
 the extension runs.
 
 Extension. It runs when the winner's length equals COMPARE_BYTES, that is when
-all COMPARE_BYTES bytes were fetched and matched. Each step compares
+all COMPARE_BYTES bytes were fetched and matched, unless the byte after them is
+known to differ or the page's extension budget is spent. The lane compares that
+next byte where the candidate's word and the group both hold it
+(c mod 16 + COMPARE_BYTES < 16 and p + COMPARE_BYTES < n). The budget is a
+balance in cycles, cleared when a page starts. An extension may start only
+while the balance is above -40. When it ends with length L, the balance gains
+the groups that the match jumps, (p + L) / 4 - g, less the extension's cost of
+12 cycles and one a step (L / COMPARE_BYTES steps), and it is held at most 63.
+A winner that may not extend is a match of its compared length. Each step compares
 min(COMPARE_BYTES, n - a, 273 - L) bytes from a = p + L and c + L, reading two
 consecutive words from two copies for each side, and the extension stops at
 the first step whose matching bytes fall short of COMPARE_BYTES. A step waits
@@ -234,9 +242,20 @@ The plan first counted page-buffer writes as lost candidates rather than
 cycles. A write steals all four copies, and a lost candidate depends on when
 the assembler writes, so the compressed size would depend on timing and the
 model could not predict it. The whole pipeline freezes instead, which keeps
-the output a function of the data and costs 256 cycles a page. Extensions add
-their own cycles but cover at least COMPARE_BYTES + 1 bytes each, so they only
-occur on compressible data. The transpose takes one 64-bit word a cycle and the
+the output a function of the data and costs 256 cycles a page.
+
+An extension restarts the front end, which costs 12 cycles and one a step,
+against the groups that the match jumps. Below 16 compared bytes the row
+format's zero runs give real repeats of 5 to 12 bytes in such rows, and at 4
+no extension saves time, since a step covers four bytes as the scan does. The
+budget bounds their cost instead: a page starts at balance 0, an extension
+starts only above -40 and costs at most 12 cycles more than it jumps, so
+extensions add fewer than 52 cycles to any page at any COMPARE_BYTES, and long
+matches that save time earn their own. With 1,300 cycles planned, a page of
+such rows takes at most 1,352 cycles. The budget also binds on short repeats
+in compressible pages: the bench's nine cases grow from 190,011 to 192,232
+compressed bytes at 16 and from 247,716 to 272,845 at 4 (run r36). The
+transpose takes one 64-bit word a cycle and the
 row assembler makes up to 8 bytes a cycle, so neither limits the page rate.
 The bench prints ``FIGURE page_cycles N``, the mean cycles per page over at
 least four back-to-back pages of such rows after the first.
