@@ -102,13 +102,16 @@ $(TECH_LEF): $(LEF_DIR)/asap7_tech_1x_201209.lef
 SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 
+# SYNTH_EXTRA_SDC holds constraints that synthesis alone reads after the flow's (release 1.7).
+SYNTH_EXTRA_SDC ?=
+
 $(SYNTH_DIR)/inputs.sha: FORCE
-	$(call stamp,$(RTL_LIST) $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/tools.mk,$(LIBS) $(LEFS) $(PARAMETERS) $(THREADS))
+	$(call stamp,$(RTL_LIST) $(RTL_FILES) $(FLOW_SDC) $(SYNTH_EXTRA_SDC) tools/synth.tcl tools/tools.mk,$(LIBS) $(LEFS) $(PARAMETERS) $(THREADS))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha
 	@echo "synthesis: $(RTL_LIST)"
 	@SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) SYNTH_LIBS='$(LIBS)' SYNTH_LEFS='$(LEFS)' \
-	  SYNTH_RTL_LIST=$(RTL_LIST) SYNTH_SDC='$(FLOW_SDC)' COMPARE_BYTES=$(COMPARE_BYTES) \
+	  SYNTH_RTL_LIST=$(RTL_LIST) SYNTH_SDC='$(FLOW_SDC) $(SYNTH_EXTRA_SDC)' COMPARE_BYTES=$(COMPARE_BYTES) \
 	  $(SYNTHESIS) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h '^cells\|^area\|^worst' $(SYNTH_DIR)/results.rpt
 
@@ -186,11 +189,15 @@ route: $(ROUTE_DIR)/route.odb
 FINAL_DIR := $(BUILD)/final
 ECO_STAGE_DIR := $(if $(filter $(POWER_LAYOUTS),$(GRADE)),$(BUILD)/eco_stage,$(FINAL_DIR))
 
+# Release 1.7 runs it with a step of its own that takes clock gates out of the DC kinds where their
+# enables miss setup (flow/eco_grade.tcl).
+ECO_STAGE := $(if $(filter speed,$(GRADE)),eco_grade,eco)
+
 $(ECO_STAGE_DIR)/inputs.sha: FORCE | $(ROUTE_DIR)/route.odb
-	$(call stamp,$(ROUTE_DIR)/route.odb $(ROUTE_DIR)/route.spef $(FAST_LIBS) $(FLOW_SDC) flow/setup.tcl flow/pin_edges.tcl flow/eco.tcl tools/pnr_stage.tcl tools/tools.mk,$(LIBS) $(THREADS))
+	$(call stamp,$(ROUTE_DIR)/route.odb $(ROUTE_DIR)/route.spef $(FAST_LIBS) $(FLOW_SDC) flow/setup.tcl flow/pin_edges.tcl flow/eco.tcl tools/pnr_stage.tcl tools/tools.mk$(if $(filter speed,$(GRADE)), flow/eco_grade.tcl tools/speed.mk),$(LIBS) $(THREADS))
 
 $(ECO_STAGE_DIR)/final.odb: $(ECO_STAGE_DIR)/inputs.sha
-	$(call layout_stage,eco,$(ECO_STAGE_DIR),FLOW_INPUT_DB=$(ROUTE_DIR)/route.odb FLOW_SPEF=$(ROUTE_DIR)/route.spef FLOW_FAST_LIBS='$(FAST_LIBS)')
+	$(call layout_stage,$(ECO_STAGE),$(ECO_STAGE_DIR),FLOW_INPUT_DB=$(ROUTE_DIR)/route.odb FLOW_SPEF=$(ROUTE_DIR)/route.spef FLOW_FAST_LIBS='$(FAST_LIBS)')
 	@cd $(ECO_STAGE_DIR) && paste eco.wns.rpt eco.tns.rpt eco.hold.rpt
 
 eco: $(FINAL_DIR)/final.odb
@@ -1294,6 +1301,7 @@ SPEED_MAKE = $(MAKE) --no-print-directory BUILD=$(SPEED_DIR) GRADE=speed RTL_LIS
   LIMITS=$(SPEED_LIMITS) CHECK_DESIGN=$(SPEED_DESIGN) MEMORY_REFERENCE_DESIGN=$(SPEED_PORTS_REFERENCE) \
   PORTS_REFERENCE_DESIGN=$(SPEED_PORTS_REFERENCE) PORTS_CANDIDATE_DESIGN=$(SPEED_PORTS_CANDIDATE) \
   CTS_INPUT_DB=$(SPEED_DIR)/place_gates/place_gates.odb FLOW_PATH_CLASSES=grade \
+  SYNTH_EXTRA_SDC=flow/speed_synthesis.sdc \
   FLOW_SETTINGS=$(SPEED_SETTINGS) FLOW_SETTINGS_FILES=views/plover_spw_pins.csv
 
 # The design description: 1.5's, with the bench clock a little faster than the timing target, as
