@@ -6,8 +6,10 @@
 # from the ECO's +12.5 ps to -24.5 ps, since at 1.0 ns the column input paths have no room for a
 # buffer. The margin covers the gap between the layout's own hold figures and sign-off's: on the
 # same column-unit endpoints of release 1.5, sign-off's shift-mode hold at FF read 0.1 to 1.2 ps
-# less than the stage's own report (run r32). The grade therefore pads within 5 ps of hold.
-set shift_hold_margin 5.0
+# less than the stage's own report (run r32). The grade therefore pads within 1.5 ps of hold. At
+# 5 ps, the first layout of the mended sources padded eleven b_beat registers that held 2.4 to 4.9 ps,
+# and the buffer took col_data[43] to -4.4 ps of functional setup at sign-off (run r36).
+set shift_hold_margin 1.5
 
 set stage [file join [file dirname [info script]] shift_hold.tcl]
 set handle [open $stage]
