@@ -755,9 +755,10 @@ gives the bench run that failed on the unmended sources and passes now.
        an extension that restarts the front end. S3's fix holds only at 16.
      - serious
      - The lane checks the byte after its compare and a match known to end
-       there is not extended. A page's extension balance bounds the restarts
-       that do not pay for themselves to under 52 cycles a page (plan,
-       Throughput). The model follows both rules.
+       there is not extended. Below 16 compared bytes a page's extension
+       balance bounds the restarts that do not pay for themselves to under
+       52 cycles a page (plan, Throughput). The model follows both rules, and
+       the pages at 16 are unchanged.
      - workload (rate cases of 4- and 8-byte columns at most 1,400), also
        with the compressor at COMPARE_BYTES 4 (``make bench-1.5-cb4``)
    * - M4
@@ -786,7 +787,8 @@ gives the bench run that failed on the unmended sources and passes now.
        that slot's later flits without its start flit. Seen in cold_reset
        with the compressor at COMPARE_BYTES 4.
      - serious
-     - The node leaves reset sending the rest of the slot empty.
+     - The node forwards the rest of such a slot with its flits marked
+       empty.
      - cold_reset with the compressor at COMPARE_BYTES 4
    * - M7
      - The func and mbist modes held the MBIST run register the wrong way

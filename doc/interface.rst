@@ -166,7 +166,7 @@ sampled low, and R the first at which it is sampled high again.
 * The ring node behaves alike on clk_ring. ring_out_valid falls at the edge
   A+3 and is sampled low from A+4 on, and a packet whose first flit is sampled
   at the edge R+3 or later is handled. The rest of a slot whose first flit
-  came earlier goes on empty.
+  came earlier is forwarded with valid low.
 
 What each reset does:
 

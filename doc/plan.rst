@@ -182,7 +182,8 @@ the extension runs.
 
 Extension. It runs when the winner's length equals COMPARE_BYTES, that is when
 all COMPARE_BYTES bytes were fetched and matched, unless the byte after them is
-known to differ or the page's extension budget is spent. The lane compares that
+known to differ or, below 16 compared bytes, the page's extension budget is
+spent. The lane compares that
 next byte where the candidate's word and the group both hold it
 (c mod 16 + COMPARE_BYTES < 16 and p + COMPARE_BYTES < n). The budget is a
 balance in cycles, cleared when a page starts. An extension may start only
@@ -245,16 +246,18 @@ model could not predict it. The whole pipeline freezes instead, which keeps
 the output a function of the data and costs 256 cycles a page.
 
 An extension restarts the front end, which costs 12 cycles and one a step,
-against the groups that the match jumps. Below 16 compared bytes the row
-format's zero runs give real repeats of 5 to 12 bytes in such rows, and at 4
-no extension saves time, since a step covers four bytes as the scan does. The
-budget bounds their cost instead: a page starts at balance 0, an extension
+against the groups that the match jumps. At 16 compared bytes an extension
+needs a repeat of 16 bytes, which rows of random values do not hold, since the
+row format's zero runs are shorter, and the bench's rate cases and workload
+see none. Below 16 those zero runs give real repeats of 5 to 12 bytes, and at
+4 no extension saves time, since a step covers four bytes as the scan does.
+The budget bounds their cost there: a page starts at balance 0, an extension
 starts only above -40 and costs at most 12 cycles more than it jumps, so
-extensions add fewer than 52 cycles to any page at any COMPARE_BYTES, and long
-matches that save time earn their own. With 1,300 cycles planned, a page of
-such rows takes at most 1,352 cycles. The budget also binds on short repeats
-in compressible pages: the bench's nine cases grow from 190,011 to 192,232
-compressed bytes at 16 and from 247,716 to 272,845 at 4 (run r36). The
+extensions add fewer than 52 cycles to a page, and long matches that save time
+earn their own. With 1,300 cycles planned, a page of such rows takes at most
+1,352 cycles. The budget also binds on short repeats in compressible pages:
+the bench's nine cases grow from 247,716 to 272,845 compressed bytes at 4
+(run r36). At 16 the compressed pages are those of the unmended sources. The
 transpose takes one 64-bit word a cycle and the
 row assembler makes up to 8 bytes a cycle, so neither limits the page rate.
 The bench prints ``FIGURE page_cycles N``, the mean cycles per page over at

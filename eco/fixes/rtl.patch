@@ -374,7 +374,7 @@
    wire        ext_clk;
  
    spw_clock_gate u_cg_ext (
-@@ -671,10 +694,50 @@
+@@ -671,10 +694,59 @@
      .active      (ext_active),
      .done        (ext_done),
      .length      (ext_len),
@@ -391,45 +391,54 @@
 +  wire ext_finish = (state == ST_EXT) && ext_done;
 +
 +  // EXTENSION BUDGET
-+  // The balance counts scan cycles of the page. A restart costs RESTART_CYCLES and one
-+  // cycle a step, and the groups that it jumps pay that back. While the balance is at
-+  // or below -BUDGET a full-length match is taken at its compared length. The
-+  // permission is registered here so that no adder sits on the select path.
-+  localparam signed [8:0] RESTART_CYCLES = 9'sd12;
-+  localparam signed [8:0] BUDGET         = 9'sd40;
-+  localparam signed [8:0] BALANCE_MAX    = 9'sd63;
++  // The budget holds the page rate below 16 compared bytes, where the row format's zero runs
++  // make real repeats longer than the compare. At 16 rows of random values hold no 16-byte
++  // repeat, so every extension is left to run.
++  generate
++    if (CB < 16) begin : budget
++      // The balance counts scan cycles of the page. A restart costs RESTART_CYCLES and one
++      // cycle a step, and the groups that it jumps pay that back. While the balance is at
++      // or below -BUDGET a full-length match is taken at its compared length. The
++      // permission is registered here so that no adder sits on the select path.
++      localparam signed [8:0] RESTART_CYCLES = 9'sd12;
++      localparam signed [8:0] BUDGET         = 9'sd40;
++      localparam signed [8:0] BALANCE_MAX    = 9'sd63;
 +
-+  reg  signed [7:0] balance;
-+  reg               allow_q;
++      reg  signed [7:0] balance;
++      reg               allow_q;
 +
-+  wire              page_start   = (state == ST_IDLE) && (pg_final || (pg_commit != 13'd0));
-+  wire signed [8:0] paid         = balance + $signed({2'b00, ext_jumped}) - RESTART_CYCLES;
-+  wire signed [8:0] balance_next = ext_step ? balance - 9'sd1 :
-+                                   (paid > BALANCE_MAX) ? BALANCE_MAX : paid;
-+  wire              budget_clk;
++      wire              page_start   = (state == ST_IDLE) && (pg_final || (pg_commit != 13'd0));
++      wire signed [8:0] paid         = balance + $signed({2'b00, ext_jumped}) - RESTART_CYCLES;
++      wire signed [8:0] balance_next = ext_step ? balance - 9'sd1 :
++                                       (paid > BALANCE_MAX) ? BALANCE_MAX : paid;
++      wire              budget_clk;
 +
-+  spw_clock_gate u_cg_budget (
-+    .clk     (clk),
-+    .en      (page_start | ext_step | ext_finish | rst),
-+    .test_en (scan_en),
-+    .gclk    (budget_clk)
-+  );
++      spw_clock_gate u_cg_budget (
++        .clk     (clk),
++        .en      (page_start | ext_step | ext_finish | rst),
++        .test_en (scan_en),
++        .gclk    (budget_clk)
++      );
 +
-+  always @(posedge budget_clk) begin
-+    if (page_start) begin
-+      balance <= 8'sd0;
-+      allow_q <= 1'b1;
-+    end else if (ext_step || ext_finish) begin
-+      balance <= balance_next[7:0];
-+      allow_q <= balance_next > -BUDGET;
++      always @(posedge budget_clk) begin
++        if (page_start) begin
++          balance <= 8'sd0;
++          allow_q <= 1'b1;
++        end else if (ext_step || ext_finish) begin
++          balance <= balance_next[7:0];
++          allow_q <= balance_next > -BUDGET;
++        end
++      end
++
++      assign ext_allow = allow_q;
++    end else begin : no_budget
++      assign ext_allow = 1'b1;
 +    end
-+  end
-+
-+  assign ext_allow = allow_q;
++  endgenerate
  
    // DECISION
  
-@@ -689,7 +752,6 @@
+@@ -689,7 +761,6 @@
    wire dec_free     = !dec_valid_q || dec_ready;
    wire end_load     = running && front_done && stages_empty && dec_free;
    wire dec_taken    = dec_valid_q && dec_ready;
@@ -666,20 +675,25 @@
  
    output reg         rq_req,
    output reg         rq_we,
-@@ -104,9 +105,11 @@
-   wire reject = slot_start & (slot_mode == SLOT_REJECT);
-   wire fill   = slot_start & (slot_mode == SLOT_FILL);
- 
-+  // A slot whose first flit passed during the reset goes on empty, so that no flit of it
-+  // leaves the node without its start.
-   always @(posedge clk) begin
-     if (rst)
--      mode_q <= SLOT_FORWARD;
-+      mode_q <= SLOT_EMPTY;
-     else
+@@ -111,6 +112,17 @@
        mode_q <= slot_mode;
    end
-@@ -131,40 +134,56 @@
+ 
++  // A slot whose first flit passed during the reset is forwarded with its flits marked empty, so
++  // that no flit of it leaves the node as valid without its start.
++  reg unseen_q;
++
++  always @(posedge clk) begin
++    if (rst)
++      unseen_q <= 1'b1;
++    else if (slot_start)
++      unseen_q <= 1'b0;
++  end
++
+   // REQUEST CAPTURE
+   always @(posedge clk) begin
+     if (take) begin
+@@ -131,40 +143,56 @@
    end
  
    // CROSSING TO THE REGISTERS
@@ -745,6 +759,15 @@
  
    // OUTPUT FLIT
    wire [1:0] reject_status = core_reset_level ? STATUS_ERROR : STATUS_BUSY;
+@@ -205,6 +233,8 @@
+       end
+       default: ;
+     endcase
++    if (unseen_q && !slot_start)
++      next_valid = 1'b0;
+   end
+ 
+   always @(posedge clk) begin
 --- a/rtl/spw_row_asm.v
 +++ b/rtl/spw_row_asm.v
 @@ -14,6 +14,7 @@
