@@ -9,9 +9,9 @@
 # flavour with the most drive (ICGx5). Its gated clock drives a buffer of the tree, and the repair
 # and reroute of the stage follow as in release 1.5.
 set gate_step {
-# DC GATES ON FAILING ENABLES
+# DC GATES ON LATE ENABLES
 set swapped 0
-foreach path [find_timing_paths -path_delay max -group_path_count 200 -slack_max 0.0] {
+foreach path [find_timing_paths -path_delay max -group_path_count 200 -slack_max $setup_margin] {
   set pin [get_property $path endpoint]
   if {[get_property $pin lib_pin_name] ne "ENA"} continue
   set cell [get_cells -of_objects $pin]
@@ -22,6 +22,118 @@ foreach path [find_timing_paths -path_delay max -group_path_count 200 -slack_max
   incr swapped
 }
 puts "eco_grade: $swapped clock gates swapped"
+
+# ENABLES LATE FROM AN INPUT PORT
+# An enable that misses setup on a path from an input port through AND, OR, AO and OA cells is
+# split on that input: the path's cells are copied once with the input at 1 and once at 0, and an
+# AO21 gives the enable as input & copy(1) | copy(0). The cells are positive unate in the input, so
+# copy(0) implies copy(1), and the input then passes one cell. Originals left without loads go.
+proc split_on_input {path} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set pins {}
+  foreach point [get_property $path points] {
+    lappend pins [get_full_name [get_property $point pin]]
+  }
+  set start [lindex $pins 0]
+  if {[$block findBTerm $start] eq "NULL" || [llength $pins] < 6} { return 0 }
+  set buffer [$block findITerm [lindex $pins 1]]
+  if {$buffer eq "NULL" || ![string match BUF* [[[$buffer getInst] getMaster] getName]]} { return 0 }
+  # the port's own buffer, then the cells up to the gate
+  set chain {}
+  for {set index 3} {$index + 1 < [llength $pins]} {incr index 2} {
+    set in_pin [$block findITerm [lindex $pins $index]]
+    set out_pin [$block findITerm [lindex $pins [expr {$index + 1}]]]
+    if {$in_pin eq "NULL" || $out_pin eq "NULL" || [$in_pin getInst] ne [$out_pin getInst]} { return 0 }
+    lappend chain [list [$in_pin getInst] [[$in_pin getMTerm] getName]]
+  }
+  set gate_pin [$block findITerm [lindex $pins end]]
+  if {![llength $chain] || $gate_pin eq "NULL"} { return 0 }
+  foreach link $chain {
+    set master [[[lindex $link 0] getMaster] getName]
+    if {![regexp {^(AND[2-5]|OR[2-5]|AO[0-9]+|OA[0-9]+)x} $master]} { return 0 }
+  }
+  set first [lindex [lindex $chain 0] 0]
+  set input_net [[$first findITerm [lindex [lindex $chain 0] 1]] getNet]
+  set last [lindex [lindex $chain end] 0]
+  set flavour [lindex [split [[$last getMaster] getName] _] end]
+  set place [$last getLocation]
+  set name [$last getName]
+  set outputs {}
+  foreach value {1 0} tie {TIEHIx1 TIELOx1} tie_pin {H L} {
+    set tie_inst [odb::dbInst_create $block [$db findMaster ${tie}_ASAP7_75t_R] eco_split_${name}_tie$value]
+    set previous [odb::dbNet_create $block eco_split_${name}_tie$value]
+    [$tie_inst findITerm $tie_pin] connect $previous
+    $tie_inst setLocation {*}$place
+    $tie_inst setPlacementStatus PLACED
+    set step 0
+    foreach link $chain {
+      set cell [lindex $link 0]
+      set copy [odb::dbInst_create $block [$cell getMaster] eco_split_${name}_$value$step]
+      foreach iterm [$cell getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set term [[$iterm getMTerm] getName]
+        if {$term eq [lindex $link 1]} {
+          [$copy findITerm $term] connect $previous
+        } elseif {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          [$copy findITerm $term] connect [$iterm getNet]
+        } elseif {[$iterm isOutputSignal]} {
+          set previous [odb::dbNet_create $block eco_split_${name}_net$value$step]
+          [$copy findITerm $term] connect $previous
+        }
+      }
+      $copy setLocation {*}$place
+      $copy setPlacementStatus PLACED
+      incr step
+    }
+    lappend outputs $previous
+  }
+  set join [odb::dbInst_create $block [$db findMaster AO21x2_ASAP7_75t_$flavour] eco_split_${name}_join]
+  set enable [odb::dbNet_create $block eco_split_${name}_enable]
+  [$join findITerm A1] connect $input_net
+  [$join findITerm A2] connect [lindex $outputs 0]
+  [$join findITerm B] connect [lindex $outputs 1]
+  [$join findITerm Y] connect $enable
+  $join setLocation {*}$place
+  $join setPlacementStatus PLACED
+  $gate_pin disconnect
+  $gate_pin connect $enable
+  foreach link [lreverse $chain] {
+    set cell [lindex $link 0]
+    set loads 0
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set loads [expr {[llength [[$iterm getNet] getITerms]] + [llength [[$iterm getNet] getBTerms]] - 1}]
+      }
+    }
+    if {$loads > 0} break
+    set nets {}
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+    }
+    odb::dbInst_destroy $cell
+    foreach net $nets {
+      if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
+    }
+  }
+  puts "eco_grade: [get_full_name [get_property $path endpoint]] split on $start, [llength $chain] cells copied twice"
+  return 1
+}
+
+set enables {}
+foreach path [find_timing_paths -path_delay max -group_path_count 200 -slack_max 0.0] {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin lib_pin_name] eq "ENA"} { lappend enables [get_full_name $pin] }
+}
+set split 0
+foreach enable_pin $enables {
+  set path [find_timing_paths -to [get_pins $enable_pin] -path_delay max]
+  if {[llength $path] && [get_property $path slack] < 0} {
+    incr split [split_on_input $path]
+  }
+}
+puts "eco_grade: $split enables split on their input"
+
 }
 
 # Setup repair also keeps 10 ps in hand. It otherwise stops at 0 ps, and in the same layout the
@@ -32,7 +144,8 @@ set stage [file join [file dirname [info script]] eco.tcl]
 set handle [open $stage]
 set script [read $handle]
 close $handle
-if {[regsub -all -line {^set before \[cell_states\]$} $script "&\n$gate_step" script] != 1} {
+set insert [string map {& \\& \\ \\\\} $gate_step]
+if {[regsub -all -line {^set before \[cell_states\]$} $script "&\n$insert" script] != 1} {
   error "eco_grade: the line that records the cells before the repair was not found once in $stage"
 }
 if {[regsub -all -line {^repair_timing -setup$} $script "repair_timing -setup -setup_margin $setup_margin" script] != 1} {
