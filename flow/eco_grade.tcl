@@ -1,13 +1,13 @@
 # ECO STAGE OF RELEASE 1.7
-# Release 1.5's ECO stage (flow/eco.tcl), with a step before its repair and a setup margin in
-# it. Repair sizes clock gates
-# into the kit's DC kinds, whose enable setup at SS is 74 to 94 ps against 40 to 55 ps in the plain
-# kinds, and it never sizes a clock gate back. At 1.0 ns the column input gates' enables arrive
-# 720 ps after the clock outside, and in the first layout of the mended sources ICGx8DC gates left
-# u_col_in.u_cg_b at -35.6 ps, u_col_in.u_cg_a at -21.1 ps and u_lz.u_chain1 at -9.7 ps (run r36).
-# Each DC gate whose enable misses setup therefore takes the plain gate of the same threshold
-# flavour with the most drive (ICGx5). Its gated clock drives a buffer of the tree, and the repair
-# and reroute of the stage follow as in release 1.5.
+# Release 1.5's ECO stage (flow/eco.tcl), with two steps before its repair and a setup margin in it.
+# Repair sizes clock gates into the kit's DC kinds, whose enable setup at SS is 74 to 94 ps against
+# 40 to 55 ps in the plain kinds, and it never sizes a gate back. At 1.0 ns the column input gates'
+# enables arrive 720 ps after the clock outside, and the gates stand near the root of the tree, so
+# ICGx8DC gates and three cells of enable logic after col_valid left them up to 37 ps short (run
+# r36). Each DC gate within the margin of its enable's setup therefore takes the plain gate of its
+# flavour with the most drive (ICGx5), whose gated clock drives a buffer of the tree, and an enable
+# that still misses setup from an input port is split on that input. The repair and reroute of the
+# stage follow as in release 1.5.
 set gate_step {
 # DC GATES ON LATE ENABLES
 set swapped 0
