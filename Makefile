@@ -1260,6 +1260,18 @@ gate-path:
 	$(call layout_stage,gate_path,$(GATE_PATH_OUT),FLOW_INPUT_DB=$(GATE_PATH_LAYOUT)/final.odb FLOW_SPEF=$(GATE_PATH_SPEF) CORE_PERIOD_PS=$(GATE_PATH_PERIOD_PS))
 	@cat $(GATE_PATH_OUT)/gate_path.txt
 
+# The worst setup and hold path from the MBIST run register to col_ready, to the unit clock-gate
+# enables and to the memory wrappers on a final layout, with its sign-off parasitics at SS, into
+# RUN_REGISTER_OUT. Sign-off's functional mode times these paths; this names them by kind.
+RUN_REGISTER_LAYOUT ?= $(FINAL_DIR)
+RUN_REGISTER_SPEF ?= $(CHECK_SPEF_SS)
+RUN_REGISTER_OUT ?= $(BUILD)/run_register_paths
+.PHONY: run-register-paths
+run-register-paths:
+	@mkdir -p $(RUN_REGISTER_OUT)
+	$(call layout_stage,run_register_paths,$(RUN_REGISTER_OUT),FLOW_INPUT_DB=$(RUN_REGISTER_LAYOUT)/final.odb FLOW_SPEF=$(RUN_REGISTER_SPEF))
+	@cat $(RUN_REGISTER_OUT)/run_register_paths.txt
+
 # Release 1.6's bench inputs are 1.5's byte for byte (the same sources, design description and
 # cases), so CI runs 1.5's bench for both and adds 1.6's lock and design checks, its flow through
 # global placement with the equivalence proof, the early sign-off and the floorplan check.
