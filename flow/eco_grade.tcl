@@ -62,7 +62,7 @@ proc split_on_input {path} {
   set outputs {}
   foreach value {1 0} tie {TIEHIx1 TIELOx1} tie_pin {H L} {
     set tie_inst [odb::dbInst_create $block [$db findMaster ${tie}_ASAP7_75t_R] eco_split_${name}_tie$value]
-    set previous [odb::dbNet_create $block eco_split_${name}_tie$value]
+    set previous [odb::dbNet_create $block eco_split_${name}_tie${value}_net]
     [$tie_inst findITerm $tie_pin] connect $previous
     $tie_inst setLocation {*}$place
     $tie_inst setPlacementStatus PLACED
