@@ -11,7 +11,10 @@ Release 1.7
 
 Release 1.7 is release 1.5's design laid out again at a 1 GHz core clock, in
 the 1.0 outline with 1.0's pins, pin order and LEF abstract (plan, section
-Release 1.7 grade). It replaces the 1 GHz grade (release 1.4) on the card:
+Release 1.7 grade). Its layout of the mended sources is not signed off: setup
+at SS misses by 7.2 ps on 12 column input paths (``col_data`` to
+``u_col_in.b_beat``, run r38), and the figures below are those of that
+layout. It replaces the 1 GHz grade (release 1.4) on the card:
 the same slot, pins and clock, with 1.5's memory clock power. The sources,
 bench and cases are 1.5's, so function, registers, throughput (1,271 cycles a
 page) and ID 0x53505703 are 1.5's, and software cannot tell 1.7 from 1.5, 1.4
@@ -19,10 +22,10 @@ or 1.3 by ID; the card's own records must. What differs for the chip team:
 
 * Clock and port budgets are the grade's: clk_core 1.0 ns in func and mbist,
   clk_ring 8 ns, the shift clocks 10 ns, the column stream 720 ps outside in
-  and out, AXI 500 ps, the same uncertainty. Setup at SS is +12.1 ps in func
-  and mbist, from ``col_valid`` to the enable of the column input gate
-  ``u_col_in.u_cg_b``, as in 1.4 (+13.4 ps), and +208.0 ps in shift; hold at
-  FF is +9.8 ps in every mode (``col_data[58]`` to ``u_col_in.b_beat[58]``).
+  and out, AXI 500 ps, the same uncertainty. Setup at SS is -7.2 ps in func
+  and mbist (``col_data[88]`` to ``u_col_in.b_beat[88]``, behind a
+  shift-mode hold buffer) and +279.9 ps in shift; hold at FF is +2.6 ps
+  (``col_data[110]`` to ``u_col_in.b_beat[110]``).
 * Views. The LEF abstract and pin table are 1.0's (``views/plover_spw.lef``,
   ``views/plover_spw_pins.csv``), which sign-off compares with the rebuilt
   ones. The timing models are 1.7's own, ``views/speed/plover_spw_MODE_CORNER.lib``
@@ -53,7 +56,7 @@ or 1.3 by ID; the card's own records must. What differs for the chip team:
   margin). What stays 1.4's: the slot, the clock and port budgets, the SDC by
   mode at 1.0 ns and the flow settings of the grade. Release 1.4 stays
   signed off and built by ``make signoff``, for cards that carry it.
-* The figures are those of run r34.
+* The figures are those of run r38; the unmended layout's are in r34.
 
 Release 1.6
 -----------
@@ -79,24 +82,25 @@ software cannot tell them apart. What differs for the chip team:
   layers, signals on M2 to M7 and the grid on M8 and M9, as 1.0's.
 * Bump sites. Bumps stay at 25 + 50 i um from the die origin, VDD in even
   columns: 6 VDD at x = 25 and 125 um and 6 VSS at x = 75 and 175 um, rows at
-  25, 75 and 125 um (1.0 has 9 and 6). Static drop at 61.37 mW of peak-window
-  power is 1.66% on VDD and 1.62% on VSS.
+  25, 75 and 125 um (1.0 has 9 and 6). Static drop at 61.57 mW of peak-window
+  power is 1.72% on VDD and 1.67% on VSS.
 * Timing models. ``views/area/plover_spw_MODE_CORNER.lib`` for func, shift and
   mbist at SS and FF, from the 1.6 layout, with 1.5's arcs at other pin
-  places. Setup at SS is +10.7 ps in func and mbist, hold at FF +12.5 ps.
-* Power. Sign-off's peak-window power is 61.37 mW (1.5: 61.17), the own power
-  check 9.28, 3.27 and 0.45 mW of standard cells at peak, quarter load and
-  idle, and the memories' Liberty power 1.5's.
-* Clock tree. Insertion 383.9 ps and spread 88.2 ps at SS (1.5: 422.4 and
-  89.5 ps). The head banks' two clocks stand up to 14.1 ps apart.
-* Scan and spares. 16 chains, the longest 611 stages, stitched on the 1.6
+  places. Setup at SS is +24.4 ps in func and +28.2 ps in mbist, hold at FF
+  +14.1 ps.
+* Power. Sign-off's peak-window power is 61.57 mW (1.5: 61.29). The own power
+  check gives 9.48 mW of standard cells at peak, and 35.3% and 4.9% of it at
+  quarter load and idle, and the memories' Liberty power 1.5's.
+* Clock tree. Insertion 414.9 ps and spread 86.7 ps at SS (1.5: 401.9 and
+  80.5 ps). The head banks' two clocks stand up to 12.9 ps apart.
+* Scan and spares. 16 chains, the longest 613 stages, stitched on the 1.6
   placement, so 1.5 patterns do not apply. 40 spare groups (520 cells) of
   1.2's kinds on a 20 um grid, all idle.
 * What stays 1.5's: the register map, the memory activity and its figures,
   the constraints by mode, the shift-mode hold stage and the reset and test
   behaviour. ``make handoff RELEASE=1.6`` packages the release into
   ``build/handoff-1.6/``.
-* The figures are those of the release run r32.
+* The figures are those of run r37, the layout of the mended sources.
 
 Release 1.5
 -----------
@@ -107,10 +111,15 @@ that cuts the memories' clock activity at part load, in the 1.0 outline with
 card (plan, section Release 1.5 memory power). What differs for the chip
 team:
 
-* Function, ports and ID are 1.3's. Every output port of the 1.3 and the 1.5
-  RTL was compared cycle by cycle in every bench run, and the pages,
-  throughput (1,271 cycles a page) and ID 0x53505703 are unchanged, so
-  software cannot tell 1.5 from 1.3 by ID.
+* Function and ports are 1.3's with the mends of ``eco/fixes/`` (design
+  review, Faults of release 1.5's sources): the slot of each page after a
+  SLOTS write, FLUSH_DONE under several flushes, MBIST START beside a batch,
+  a register access across a short core or cold reset, a slot begun during a
+  ring reset, and the compressor's extension budget below 16 compared bytes.
+  At 16 the pages equal 1.3's. Every output port of the mended 1.3 RTL and
+  the 1.5 RTL was compared cycle by cycle in every bench run. The ID stays
+  0x53505703, so software cannot tell 1.5 to 1.7 from 1.3, or the mended
+  layouts from the first ones, by ID; the card's own records must.
 * Memory activity. Each head register file has a gate for its read clock and
   one for its write clock, and a frozen compressor no longer reads its rows
   again. At quarter load the memories' clock pins run 2.75 cycles a cycle
@@ -118,35 +127,38 @@ team:
 * Power. The own power check (SS, sign-off parasitics, bench activity at
   1.111 ns) gives the memories' Liberty power as 21.57 mW at peak and
   8.51 mW at quarter load, against 26.60 and 13.84 mW on the 1.3 database.
-  Standard cells take 9.04, 3.23 and 0.49 mW at peak, quarter load and idle
-  (1.3: 9.15, 3.29, 0.49), so the ratios are 35.7% and 5.4%. These memory
+  Standard cells take 9.20 mW at peak (1.3: 9.15), and 36.0% and 5.8% of
+  it at quarter load and idle. These memory
   figures rest on the kit's placeholder Liberty and are estimates; under the
   specification's full-access figures the saving is the dropped repeats,
   about 1.4 mW at quarter load and 0.5 mW at peak. The own check leaves out
   the macros' bus-pin energy (about 0.9 mW at quarter load and 2.9 mW at
   peak).
-* Sign-off's peak-window power is 61.17 mW against 66.28 mW for 1.3: 22.13 mW
-  of memory Liberty power, 9.04 mW of standard cells and the specification's
-  30.0 mW of memory estimates.
-* IR drop. The grid is 1.0's. Static drop at peak-window power is 1.64% on
+* Sign-off's peak-window power is 61.29 mW against 66.28 mW for 1.3, with the
+  specification's 30.0 mW of memory estimates.
+* IR drop. The grid is 1.0's. Static drop at peak-window power is 1.63% on
   VDD and 1.79% on VSS (1.3: 2.00% and 1.81%).
 * Timing models. ``views/power/plover_spw_MODE_CORNER.lib`` for func, shift
   and mbist at SS and FF, from the 1.5 layout. The LEF abstract and pin table
   are 1.0's committed ones, which sign-off compares with the rebuilt ones.
   ``make handoff RELEASE=1.5`` packages the release into
   ``build/handoff-1.5/``.
-* Timing. Setup at SS is +11.0 ps in func and +6.4 ps in mbist (1.3: +21.2
-  and +14.3 ps), hold at FF +14.0 ps. The two clocks of a head bank are not
+* Timing. Setup at SS is +22.3 ps in func, which leaves the MBIST run
+  register free, and +41.8 ps in mbist, hold at FF +16.2 ps. The hand-off SDC
+  and timing models of func time both configurations, and mbist's hold run_q
+  high, so the AXI ready and BVALID setup arcs are larger in func
+  (axi_awready +70.8 ps against -126.7 ps at SS). The two clocks of a head bank are not
   checked against each other by any timer; the forwarding makes the result
   the same whichever arrives first, and the own clock check reports each
   pair's spread.
-* Scan. 16 chains, the longest 611 stages, stitched on the 1.5 placement, so
+* Scan. 16 chains, the longest 613 stages, stitched on the 1.5 placement, so
   1.3 patterns do not apply. The 1.5 layout has a stage that repairs hold in
   the shift mode on scan_en's paths to the SE pins, which the functional
   stages never time.
 * Spares. 43 groups and 559 cells of 1.2's kinds on 1.2's grid, placed before
   the clock tree, all idle.
-* The figures are those of run r28; the release run r29 repeats them.
+* The figures are those of run r36, the layout of the mended sources; r28
+  and r29 hold the first layout's.
 
 Release 1.4
 -----------
@@ -728,10 +740,14 @@ be run alone. Every result stays under ``build/``.
        (``doc/grade_spare_groups.csv``), ``make grade-picture``
        (``runs/grade.png``)
    * - 1.5
-     - ``make power-sources`` applies the power patch after 1.1's and 1.3's
-       in ``build/power/src``, and ``make power-TARGET`` runs any 1.0 layout
-       target on it in ``build/power``; ``make power-access`` and ``make
-       power-baseline`` count the memories' accesses
+     - ``make power-sources`` applies the mends of ``eco/fixes/`` and the
+       power patch after 1.1's and 1.3's in ``build/power/src`` (``make
+       fixes-sources`` stops before the power patch, in ``build/fixes/src``),
+       and ``make power-TARGET`` runs any 1.0 layout target on it in
+       ``build/power``; ``make bench-1.5-cb4`` runs its bench with the
+       compressor at COMPARE_BYTES 4, ``make power-run-register-paths`` names
+       the MBIST run register's worst paths, and ``make power-access`` and
+       ``make power-baseline`` count the memories' accesses
      - ``make power-views-commit`` (``views/power/``), ``make power-picture``
        (``runs/power.png``)
    * - 1.6

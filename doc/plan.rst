@@ -1304,8 +1304,10 @@ Sources, constraints and build
   buffers in RVT, clock gates in RVT or LVT, hold repair with 15 ps of setup
   margin, and 1.0's pin table; 1.2's spare groups on 1.2's grid by the same
   query, fixed before the tree; the head banks' clock gates at their pins;
-  and 1.5's shift-mode hold stage, run with a 5 ps margin
-  (``flow/shift_hold_grade.tcl``, see Closure).
+  1.5's ECO stage with the grade's steps (``flow/eco_grade.tcl``) and 1.5's
+  shift-mode hold stage, run with a 1.5 ps margin
+  (``flow/shift_hold_grade.tcl``); synthesis reads col_valid 130 ps late
+  (``flow/speed_synthesis.sdc``). See Closure.
 
 The gate-enable path
 ~~~~~~~~~~~~~~~~~~~~
@@ -1506,14 +1508,20 @@ timing after repair; a whole layout takes minutes here.
 3. Hold. Hold repair keeps 15 ps of setup margin, as in the grade. 1.5's
    shift-mode hold stage pads within 15 ps of shift-mode hold, and in r33 it
    padded 39 column-input registers and took their functional setup to
-   -24.5 ps, since it times the shift mode alone. 1.7 runs it with a 5 ps
+   -24.5 ps, since it times the shift mode alone. 1.7 runs it with a 1.5 ps
    margin (``flow/shift_hold_grade.tcl``), from the gap between the stage's
    own figures and sign-off's on 1.5's column-unit endpoints (0.1 to 1.2 ps,
-   run r32's databases); it then adds nothing, and sign-off reads +9.8 ps at
-   FF on ``u_col_in.b_beat[58]``, whose layout figure was +6.9 ps.
+   run r32's databases).
+5. The mended sources (r38). The column gates' enables arrive late from
+   col_valid, repair sizes gates into the DC kinds (74 to 94 ps of enable
+   setup), and the ECO stage swaps those within its 10 ps setup margin to
+   ICGx5 and splits an enable still late from an input port on that input.
+   The shift-mode hold stage then pads 36 column-unit b_beat inputs, and
+   sign-off misses setup by 7.2 ps on 12 of them, so the mended 1.7 is not
+   signed off.
 4. Placement and sizing: 1.0's band and pins, unchanged.
 
-Sign-off (r34): setup +12.1 ps in func and mbist and +208.0 ps in shift at
+Sign-off of the unmended sources (r34): setup +12.1 ps in func and mbist and +208.0 ps in shift at
 SS, from ``col_valid`` to the column input gate ``u_col_in.u_cg_b``, 1.4's
 worst path class (+13.4 ps); hold +9.8 ps at FF; 68.21 mW of peak-window
 power against the 70.0 mW goal (the estimate was 68.2 mW); IR 1.83% on VDD
