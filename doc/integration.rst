@@ -32,27 +32,26 @@ or 1.3 by ID; the card's own records must. What differs for the chip team:
   for func, shift and mbist at SS and FF, from its layout at 1.0 ns: they
   replace ``views/grade/``. ``make handoff RELEASE=1.7`` packages the release
   into ``build/handoff-1.7/``.
-* Power. Sign-off's peak-window power is 68.21 mW against 73.90 mW for 1.4
-  (goal: at most 70.0 mW): 57.80 mW in the memories (their Liberty power and
-  the specification's estimates times 10/9) and 10.41 mW in standard cells.
-  The own power check (SS, sign-off parasitics, bench activity at 0.999 ns)
-  gives 10.40, 3.77 and 0.67 mW of standard cells at peak, quarter load and
-  idle (36.3% and 6.5%), and the memories' Liberty power as 23.78 mW at peak
-  and 9.26 mW at quarter load, against 29.38 and 15.19 mW in 1.4. These
-  memory figures rest on the kit's placeholder Liberty and are estimates.
-* IR drop. The grid is 1.0's. Static drop at peak-window power is 1.83% on
+* Power. Sign-off's peak-window power is 68.26 mW against 73.90 mW for 1.4
+  (goal: at most 70.0 mW). The own power check (SS, sign-off parasitics,
+  bench activity at 0.999 ns) gives 10.39 mW of standard cells at peak, and
+  36.3% and 6.4% of it at quarter load and idle, and the memories' Liberty
+  power as 23.78 mW at peak and 9.26 mW at quarter load, against 29.38 and
+  15.19 mW in 1.4. These memory figures rest on the kit's placeholder
+  Liberty and are estimates.
+* IR drop. The grid is 1.0's. Static drop at peak-window power is 1.81% on
   VDD and 1.99% on VSS (1.4: 2.20% and 2.02%).
-* Clock tree. Insertion 408.2 ps and spread 87.9 ps at SS (1.4: 409.7 and
-  81.5 ps). The head banks' read and write clocks stand within 5.6 ps of
+* Clock tree. Insertion 443.7 ps and spread 93.6 ps at SS (1.4: 409.7 and
+  81.5 ps). The head banks' read and write clocks stand within 1.7 ps of
   each other.
-* Scan and spares. 16 chains, the longest 611 stages, stitched on the 1.7
+* Scan and spares. 16 chains, the longest 613 stages, stitched on the 1.7
   placement, so 1.4 and 1.5 patterns do not apply. 43 spare groups (559 cells)
   of 1.2's kinds on 1.2's grid, placed before the clock tree, all idle.
-* Cells. 46,671 cells on the layout, 9.9% of the functional cells SLVT
+* Cells. 47,442 cells on the layout, 8.9% of the functional cells SLVT
   (1.4: 9.2%).
 * What stays 1.5's: the register map, the memory activity (2.75 clock-pin
   cycles a cycle at quarter load, 8.12 at peak, no memory clocked idle), the
-  head banks' gate pairs and the shift-mode hold stage (here at a 5 ps
+  head banks' gate pairs and the shift-mode hold stage (here at a 1.5 ps
   margin). What stays 1.4's: the slot, the clock and port budgets, the SDC by
   mode at 1.0 ns and the flow settings of the grade. Release 1.4 stays
   signed off and built by ``make signoff``, for cards that carry it.

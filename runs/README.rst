@@ -90,6 +90,12 @@ leave out filler cells.
      - `release 1.7's sign-off, own checks, release bars and hand-off in the working build <r34_speed_signoff.rst>`_
    * - r35
      - `CI on an idle machine <r35_ci_idle.rst>`_
+   * - r36
+     - `release 1.5 from the mended sources, with the mends' tests and the modes <r36_mends.rst>`_
+   * - r37
+     - `release 1.6 from the mended sources <r36_mends.rst>`_
+   * - r38
+     - `release 1.7 from the mended sources, not signed off <r36_mends.rst>`_
    * - mutant 7
      - `the window that r12 named does not exist; proof undecided <mutant7_window.rst>`_
    * - checks
@@ -118,15 +124,18 @@ grade-picture``, r24).
 r26 ran on RTL and on the 1.3 database and has no layout row. r27 to r29 are
 release 1.5's layout at 900 MHz; their timing is the flow's own after the ECO
 stage on the extracted layout, before the shift-mode hold stage, which r28
-added (three cells). ``power.png`` is the routed 1.5 layout (``make
-power-picture``, r28).
+added (three cells).
 r30 and r32 are release 1.6's layout in the smaller outline, with the same
 kind of timing figures as r27 to r29; r32 rebuilt r30's layout byte for byte
-from a fresh clone. r31 measured memory and has no layout row. ``area.png`` is
-the routed 1.6 layout (``make area-picture``, r30).
+from a fresh clone. r31 measured memory and has no layout row.
 r33 and r34 are release 1.7's layout at 1.0 ns in the 1.0 outline, with the
 same kind of timing figures as r27 to r29 (the flow's own after the ECO stage
 on the extracted layout). r33's shift-mode hold stage then padded 39 column
 input paths, which the row does not show (its record does); r34's layout is
 r33's up to the ECO stage byte for byte, with nothing added after it.
-``speed.png`` is the routed 1.7 layout (``make speed-picture``, r34).
+r36 to r38 are the layouts of 1.5, 1.6 and 1.7 from the mended sources, with
+the same kind of timing figures (the ECO stage's, before the shift-mode hold
+stage); r38's timing figures are those of release 1.7's ECO stage with its
+own steps. ``power.png``, ``area.png`` and ``speed.png`` are these routed
+layouts (``make power-picture``, ``area-picture``, ``speed-picture``; r36,
+r37, r38).

@@ -356,3 +356,33 @@ chain gate enables expected, each report line found), a report with no bar.
 The port comparison's refusal of a description whose files lie outside its
 folder was seen in the first whole 1.7 run, where it stopped the own checks
 (r34).
+
+Mended sources and release 1.7's ECO stage
+------------------------------------------
+
+The checks that came with the mends of release 1.5's sources are bench
+checks, each seen failing on the unmended RTL (r36). The build guards below
+were run on bad inputs (r36).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - the parameter guard of ``make bench-1.5-cb4`` (its sed and grep)
+     - a copy of ``plover_spw.v`` whose default reads 8, so that the sed
+       finds no line to change
+     - the grep exits 1, which stops the target
+   * - the two line guards of ``flow/eco_grade.tcl``
+     - copies of ``flow/eco.tcl`` with the line ``set before [cell_states]``
+       renamed, and with ``repair_timing -setup`` given another option, read
+       by the grade's stage in ``tclsh``
+     - stopped with ``the line that records the cells before the repair was
+       not found once`` and ``the setup repair line was not found once``;
+       with the real file both guards passed and the stage went on to
+       ``flow/eco.tcl``
+
+``make run-register-paths`` is a report with no bar. Its guards (one run
+register, pins of each kind of load, a path to each) were not run on a bad
+input.

@@ -29,3 +29,6 @@ r30,627abd1+eco+metal+power,final,3.1,0.0,15.7,0.0995,0,46550,7198.2,0.5
 r32,627abd1+eco+metal+power,final,3.1,0.0,15.7,0.0995,0,46550,7198.2,0.5
 r33,627abd1+eco+metal+power,final,12.5,0.0,6.9,0.0994,0,46710,7155.4,9.8
 r34,627abd1+eco+metal+power,final,12.5,0.0,6.9,0.0994,0,46671,7152.6,9.8
+r36,627abd1+eco+metal+fixes+power,final,17.1,0.0,14.8,0.0996,0,46618,7240.8,0.5
+r37,627abd1+eco+metal+fixes+power,final,1.5,0.0,14.2,0.0997,0,47189,7267.1,0.5
+r38,627abd1+eco+metal+fixes+power,final,2.8,0.0,1.4,0.0985,0,47442,7222.0,8.9

@@ -46,19 +46,19 @@ plover_spw-1ghz-power,bench_peak_end_ns,15122.9
 plover_spw-1ghz-power,bench_peak_start_ns,9396.59
 plover_spw-1ghz-power,bench_quarter_end_ns,18880.1
 plover_spw-1ghz-power,bench_quarter_start_ns,1720.38
-plover_spw-1ghz-power,cell_area_um2,7152.6
+plover_spw-1ghz-power,cell_area_um2,7224.64
 plover_spw-1ghz-power,core_area_um2,34145.2
 plover_spw-1ghz-power,die_area_um2,35792.6
-plover_spw-1ghz-power,excepted_endpoints,1772
-plover_spw-1ghz-power,exceptions,30
-plover_spw-1ghz-power,hold_slack_ns,0.009834
+plover_spw-1ghz-power,excepted_endpoints,1782
+plover_spw-1ghz-power,exceptions,29
+plover_spw-1ghz-power,hold_slack_ns,0.002644
 plover_spw-1ghz-power,max_delays_ns,9
 plover_spw-1ghz-power,period_ns,1
-plover_spw-1ghz-power,power_mw,68.2138
-plover_spw-1ghz-power,setup_slack_ns,0.012056
-plover_spw-1ghz-power,synth_cells,37946
-plover_spw-1ghz-power,timed_endpoints,71484
-plover_spw-1ghz-power,wire_length_um,390555
+plover_spw-1ghz-power,power_mw,68.2583
+plover_spw-1ghz-power,setup_slack_ns,-0.007236
+plover_spw-1ghz-power,synth_cells,38173
+plover_spw-1ghz-power,timed_endpoints,71704
+plover_spw-1ghz-power,wire_length_um,396482
 plover_spw-area,bench_idle_end_ns,7455.92
 plover_spw-area,bench_idle_start_ns,3011.92
 plover_spw-area,bench_page_cycles,1271
@@ -66,19 +66,19 @@ plover_spw-area,bench_peak_end_ns,16689.4
 plover_spw-area,bench_peak_start_ns,10321.2
 plover_spw-area,bench_quarter_end_ns,20899
 plover_spw-area,bench_quarter_start_ns,1816.38
-plover_spw-area,cell_area_um2,7198.16
+plover_spw-area,cell_area_um2,7267.72
 plover_spw-area,core_area_um2,27155
 plover_spw-area,die_area_um2,28628.1
-plover_spw-area,excepted_endpoints,1772
-plover_spw-area,exceptions,30
-plover_spw-area,hold_slack_ns,0.012541
+plover_spw-area,excepted_endpoints,1782
+plover_spw-area,exceptions,29
+plover_spw-area,hold_slack_ns,0.014078
 plover_spw-area,max_delays_ns,9.111
 plover_spw-area,period_ns,1.111
-plover_spw-area,power_mw,61.3704
-plover_spw-area,setup_slack_ns,0.010742
-plover_spw-area,synth_cells,37793
-plover_spw-area,timed_endpoints,71484
-plover_spw-area,wire_length_um,410349
+plover_spw-area,power_mw,61.569
+plover_spw-area,setup_slack_ns,0.024395
+plover_spw-area,synth_cells,37960
+plover_spw-area,timed_endpoints,71704
+plover_spw-area,wire_length_um,416588
 plover_spw-eco,bench_idle_end_ns,7455.92
 plover_spw-eco,bench_idle_start_ns,3011.92
 plover_spw-eco,bench_page_cycles,1271
@@ -126,19 +126,19 @@ plover_spw-power,bench_peak_end_ns,16689.4
 plover_spw-power,bench_peak_start_ns,10321.2
 plover_spw-power,bench_quarter_end_ns,20899
 plover_spw-power,bench_quarter_start_ns,1816.38
-plover_spw-power,cell_area_um2,7163.68
+plover_spw-power,cell_area_um2,7241.39
 plover_spw-power,core_area_um2,34145.2
 plover_spw-power,die_area_um2,35792.6
-plover_spw-power,excepted_endpoints,1772
-plover_spw-power,exceptions,30
-plover_spw-power,hold_slack_ns,0.014034
+plover_spw-power,excepted_endpoints,1782
+plover_spw-power,exceptions,29
+plover_spw-power,hold_slack_ns,0.016172
 plover_spw-power,max_delays_ns,9.111
 plover_spw-power,period_ns,1.111
-plover_spw-power,power_mw,61.1653
-plover_spw-power,setup_slack_ns,0.006407
-plover_spw-power,synth_cells,37793
-plover_spw-power,timed_endpoints,71484
-plover_spw-power,wire_length_um,394598
+plover_spw-power,power_mw,61.2898
+plover_spw-power,setup_slack_ns,0.022293
+plover_spw-power,synth_cells,37960
+plover_spw-power,timed_endpoints,71704
+plover_spw-power,wire_length_um,396778
 plover_spw-spares,bench_idle_end_ns,7455.92
 plover_spw-spares,bench_idle_start_ns,3011.92
 plover_spw-spares,bench_page_cycles,1271
