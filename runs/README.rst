@@ -96,6 +96,8 @@ leave out filler cells.
      - `release 1.6 from the mended sources <r36_mends.rst>`_
    * - r38
      - `release 1.7 from the mended sources, not signed off <r36_mends.rst>`_
+   * - r39
+     - `CI on an idle machine after the mends <r39_ci_idle.rst>`_
    * - mutant 7
      - `the window that r12 named does not exist; proof undecided <mutant7_window.rst>`_
    * - checks
