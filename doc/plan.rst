@@ -1512,6 +1512,7 @@ timing after repair; a whole layout takes minutes here.
    margin (``flow/shift_hold_grade.tcl``), from the gap between the stage's
    own figures and sign-off's on 1.5's column-unit endpoints (0.1 to 1.2 ps,
    run r32's databases).
+4. Placement and sizing: 1.0's band and pins, unchanged.
 5. The mended sources (r38). The column gates' enables arrive late from
    col_valid, repair sizes gates into the DC kinds (74 to 94 ps of enable
    setup), and the ECO stage swaps those within its 10 ps setup margin to
@@ -1519,10 +1520,9 @@ timing after repair; a whole layout takes minutes here.
    The shift-mode hold stage then pads 36 column-unit b_beat inputs, and
    sign-off misses setup by 7.2 ps on 12 of them, so the mended 1.7 is not
    signed off.
-4. Placement and sizing: 1.0's band and pins, unchanged.
 
-Sign-off of the unmended sources (r34): setup +12.1 ps in func and mbist and +208.0 ps in shift at
-SS, from ``col_valid`` to the column input gate ``u_col_in.u_cg_b``, 1.4's
+Sign-off of the unmended sources (r34): setup +12.1 ps in func and mbist and
++208.0 ps in shift at SS, from ``col_valid`` to the column input gate ``u_col_in.u_cg_b``, 1.4's
 worst path class (+13.4 ps); hold +9.8 ps at FF; 68.21 mW of peak-window
 power against the 70.0 mW goal (the estimate was 68.2 mW); IR 1.83% on VDD
 and 1.99% on VSS. The own memory checks read 9.26 mW at quarter load and
