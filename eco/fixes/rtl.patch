@@ -374,7 +374,7 @@
    wire        ext_clk;
  
    spw_clock_gate u_cg_ext (
-@@ -671,10 +694,59 @@
+@@ -671,10 +694,51 @@
      .active      (ext_active),
      .done        (ext_done),
      .length      (ext_len),
@@ -391,54 +391,46 @@
 +  wire ext_finish = (state == ST_EXT) && ext_done;
 +
 +  // EXTENSION BUDGET
-+  // The budget holds the page rate below 16 compared bytes, where the row format's zero runs
-+  // make real repeats longer than the compare. At 16 rows of random values hold no 16-byte
-+  // repeat, so every extension is left to run.
-+  generate
-+    if (CB < 16) begin : budget
-+      // The balance counts scan cycles of the page. A restart costs RESTART_CYCLES and one
-+      // cycle a step, and the groups that it jumps pay that back. While the balance is at
-+      // or below -BUDGET a full-length match is taken at its compared length. The
-+      // permission is registered here so that no adder sits on the select path.
-+      localparam signed [8:0] RESTART_CYCLES = 9'sd12;
-+      localparam signed [8:0] BUDGET         = 9'sd40;
-+      localparam signed [8:0] BALANCE_MAX    = 9'sd63;
++  // The balance counts scan cycles of the page. A restart costs RESTART_CYCLES and one
++  // cycle a step, and the groups that it jumps pay that back. While the balance is at
++  // or below -BUDGET a full-length match is taken at its compared length, so that
++  // restarts that gain nothing cannot hold back the page rate at any compare width. The
++  // permission is registered here so that no adder sits on the select path.
++  localparam signed [8:0] RESTART_CYCLES = 9'sd12;
++  localparam signed [8:0] BUDGET         = 9'sd40;
++  localparam signed [8:0] BALANCE_MAX    = 9'sd63;
 +
-+      reg  signed [7:0] balance;
-+      reg               allow_q;
++  reg  signed [7:0] balance;
++  reg               allow_q;
 +
-+      wire              page_start   = (state == ST_IDLE) && (pg_final || (pg_commit != 13'd0));
-+      wire signed [8:0] paid         = balance + $signed({2'b00, ext_jumped}) - RESTART_CYCLES;
-+      wire signed [8:0] balance_next = ext_step ? balance - 9'sd1 :
-+                                       (paid > BALANCE_MAX) ? BALANCE_MAX : paid;
-+      wire              budget_clk;
++  wire              page_start   = (state == ST_IDLE) && (pg_final || (pg_commit != 13'd0));
++  wire signed [8:0] paid         = balance + $signed({2'b00, ext_jumped}) - RESTART_CYCLES;
++  wire signed [8:0] balance_next = ext_step ? balance - 9'sd1 :
++                                   (paid > BALANCE_MAX) ? BALANCE_MAX : paid;
++  wire              budget_clk;
 +
-+      spw_clock_gate u_cg_budget (
-+        .clk     (clk),
-+        .en      (page_start | ext_step | ext_finish | rst),
-+        .test_en (scan_en),
-+        .gclk    (budget_clk)
-+      );
++  spw_clock_gate u_cg_budget (
++    .clk     (clk),
++    .en      (page_start | ext_step | ext_finish | rst),
++    .test_en (scan_en),
++    .gclk    (budget_clk)
++  );
 +
-+      always @(posedge budget_clk) begin
-+        if (page_start) begin
-+          balance <= 8'sd0;
-+          allow_q <= 1'b1;
-+        end else if (ext_step || ext_finish) begin
-+          balance <= balance_next[7:0];
-+          allow_q <= balance_next > -BUDGET;
-+        end
-+      end
-+
-+      assign ext_allow = allow_q;
-+    end else begin : no_budget
-+      assign ext_allow = 1'b1;
++  always @(posedge budget_clk) begin
++    if (page_start) begin
++      balance <= 8'sd0;
++      allow_q <= 1'b1;
++    end else if (ext_step || ext_finish) begin
++      balance <= balance_next[7:0];
++      allow_q <= balance_next > -BUDGET;
 +    end
-+  endgenerate
++  end
++
++  assign ext_allow = allow_q;
  
    // DECISION
  
-@@ -689,7 +761,6 @@
+@@ -689,7 +753,6 @@
    wire dec_free     = !dec_valid_q || dec_ready;
    wire end_load     = running && front_done && stages_empty && dec_free;
    wire dec_taken    = dec_valid_q && dec_ready;

@@ -138,7 +138,7 @@
    endtask
  
    task automatic launch_case(string name);
-@@ -1050,6 +1087,32 @@
+@@ -1050,6 +1087,34 @@
      test_plain("workload", 0, 2, 4);
      if (!page_cycles_done) fail("workload case printed no page_cycles figure");
      attributes_used("workload", 0);
@@ -146,12 +146,14 @@
 +  endtask
 +
 +  // Random column data must hold the page rate at any COMPARE_BYTES. Narrow values
-+  // padded with zeros give many matches of exactly 4 bytes.
++  // padded with zeros give many matches of exactly 4 bytes, and 1-byte values give
++  // full-length matches at 16 that no extension lengthens.
 +  task automatic rate_cases();
-+    string names [2];
++    string names [3];
 +    names[0] = "rate_narrow";
 +    names[1] = "rate_wide";
-+    for (int i = 0; i < 2; i++) begin
++    names[2] = "rate_byte";
++    for (int i = 0; i < 3; i++) begin
 +      hold_ring();
 +      @(negedge clk_core);
 +      rst_cold_n = 0;
@@ -171,7 +173,7 @@
    endtask
  
    // The page's data burst is held at the address until the column stream and
-@@ -1269,6 +1332,125 @@
+@@ -1269,6 +1334,125 @@
      while (case_running) @(negedge clk_core);
      case_end_checks();
      mbist_planted_fault();
@@ -297,7 +299,7 @@
    endtask
  
    // With +mem_fault=NAME (a 256x64 memory: u_bank0, u_bank1 or u_chain0 to
-@@ -1713,6 +1895,65 @@
+@@ -1713,6 +1897,65 @@
      case_end_checks();
  
      core_reset_after_stray();

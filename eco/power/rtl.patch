@@ -58,7 +58,7 @@
        fail_q <= 1'b0;
 --- a/rtl/spw_lz.v
 +++ b/rtl/spw_lz.v
-@@ -964,11 +964,24 @@
+@@ -956,11 +956,24 @@
      end
    end
  
@@ -86,7 +86,7 @@
        head_raddr[k] = adv ? bank_row[k] : c3_bank_row[k];
        head_wen[k]   = 1'b0;
        head_waddr[k] = c3_bank_row[k];
-@@ -985,12 +998,12 @@
+@@ -977,12 +990,12 @@
      end
    end
  
