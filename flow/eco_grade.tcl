@@ -1,13 +1,13 @@
 # ECO STAGE OF RELEASE 1.7
-# Release 1.5's ECO stage (flow/eco.tcl), with two steps before its repair and a setup margin in it.
+# Release 1.5's ECO stage (flow/eco.tcl), with three steps before its repair and a setup margin in it.
 # Repair sizes clock gates into the kit's DC kinds, whose enable setup at SS is 74 to 94 ps against
 # 40 to 55 ps in the plain kinds, and it never sizes a gate back. At 1.0 ns the column input gates'
 # enables arrive 720 ps after the clock outside, and the gates stand near the root of the tree, so
 # ICGx8DC gates and three cells of enable logic after col_valid left them up to 37 ps short (run
 # r36). Each DC gate within the margin of its enable's setup therefore takes the plain gate of its
-# flavour with the most drive (ICGx5), whose gated clock drives a buffer of the tree, and an enable
-# that still misses setup from an input port is split on that input. The repair and reroute of the
-# stage follow as in release 1.5.
+# flavour with the most drive (ICGx5), whose gated clock drives a buffer of the tree. The cells of
+# the column input paths take SLVT, and an enable from an input port that is still within the
+# margin is split on that input. The repair and reroute of the stage follow as in release 1.5.
 set gate_step {
 # DC GATES ON LATE ENABLES
 set swapped 0
@@ -23,9 +23,37 @@ foreach path [find_timing_paths -path_delay max -group_path_count 200 -slack_max
 }
 puts "eco_grade: $swapped clock gates swapped"
 
+# COLUMN INPUT PATHS IN SLVT
+# The column unit's registers sit early in the tree at SS and late at FF against the mean arrival
+# that the port budgets count from, so their inputs need hold delay at FF that setup at SS pays for
+# about twice over. In run r38 the flow's hold buffers on those paths left 12 of them short of setup
+# at sign-off. Per ps of delay at FF, SLVT costs the least at SS (BUFx2 21.1 ps at SS for 11.1 ps at
+# FF, against 33.0 for 15.0 in RVT), so every cell from a column input to its first register takes
+# SLVT here, and the repair then pads these paths for hold as it pads the rest.
+set column_cells {}
+foreach path [find_timing_paths -from [get_ports col_*] -path_delay max -group_path_count 5000 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} continue
+    set cell [get_cells -of_objects $pin]
+    if {[regexp {^(.*)_ASAP7_75t_[RL]$} [get_property $cell ref_name] -> base]
+        && ![regexp {^(DFF|SDF|ICG|DHL|DLL)} $base]} {
+      dict set column_cells [get_full_name $cell] ${base}_ASAP7_75t_SL
+    }
+  }
+}
+# The stage keeps SLVT out of its repair, so the flavour is freed for the swap alone.
+unset_dont_use {*_ASAP7_75t_SL}
+dict for {name master} $column_cells {
+  replace_cell [get_cells $name] $master
+}
+set_dont_use {*_ASAP7_75t_SL}
+keep_sequential_vt
+puts "eco_grade: [dict size $column_cells] cells of the column input paths to SLVT"
+
 # ENABLES LATE FROM AN INPUT PORT
-# An enable that misses setup on a path from an input port through AND, OR, AO and OA cells is
-# split on that input: the path's cells are copied once with the input at 1 and once at 0, and an
+# An enable within the setup margin on a path from an input port through AND, OR, AO and OA cells
+# is split on that input: the path's cells are copied once with the input at 1 and once at 0, and an
 # AO21 gives the enable as input & copy(1) | copy(0). The cells are positive unate in the input, so
 # copy(0) implies copy(1), and the input then passes one cell. Originals left without loads go.
 proc split_on_input {path} {
@@ -120,15 +148,17 @@ proc split_on_input {path} {
   return 1
 }
 
+# In run r38 the stage split only enables below 0 ps, and col_valid reached u_col_in.u_cg_a's
+# enable through two cells with +4.3 ps in the layout's own timing and -1.1 ps at sign-off.
 set enables {}
-foreach path [find_timing_paths -path_delay max -group_path_count 200 -slack_max 0.0] {
+foreach path [find_timing_paths -path_delay max -group_path_count 200 -slack_max $setup_margin] {
   set pin [get_property $path endpoint]
   if {[get_property $pin lib_pin_name] eq "ENA"} { lappend enables [get_full_name $pin] }
 }
 set split 0
 foreach enable_pin $enables {
   set path [find_timing_paths -to [get_pins $enable_pin] -path_delay max]
-  if {[llength $path] && [get_property $path slack] < 0} {
+  if {[llength $path] && [get_property $path slack] < $setup_margin} {
     incr split [split_on_input $path]
   }
 }
