@@ -718,8 +718,8 @@ Faults of release 1.5's sources
 The cases below were worked through the released sources of 1.5, 1.6 and 1.7
 and each was shown failing in simulation. They are mended in eco/fixes/,
 applied to 1.3's sources before 1.5's own patch, so the three releases share
-one new layout each (run r36). M1 to M7 are these faults; the last column
-gives the bench run that failed on the unmended sources and passes now.
+one new layout each (runs r36 and r40). M1 to M8 are these faults; the last
+column gives the bench run that failed on the unmended sources and passes now.
 
 .. list-table::
    :header-rows: 1
@@ -755,10 +755,9 @@ gives the bench run that failed on the unmended sources and passes now.
        an extension that restarts the front end. S3's fix holds only at 16.
      - serious
      - The lane checks the byte after its compare and a match known to end
-       there is not extended. Below 16 compared bytes a page's extension
-       balance bounds the restarts that do not pay for themselves to under
-       52 cycles a page (plan, Throughput). The model follows both rules, and
-       the pages at 16 are unchanged.
+       there is not extended. A page's extension balance bounds the restarts
+       that do not pay for themselves to under 52 cycles a page (plan,
+       Throughput). The model follows both rules.
      - workload (rate cases of 4- and 8-byte columns at most 1,400), also
        with the compressor at COMPARE_BYTES 4 (``make bench-1.5-cb4``)
    * - M4
@@ -799,3 +798,15 @@ gives the bench run that failed on the unmended sources and passes now.
        free (plan, Clocks, resets and modes).
      - the func and mbist timing models' AXI ready and BVALID setup arcs,
        larger in func, and sign-off's func slack (r36)
+   * - M8
+     - At COMPARE_BYTES 16, rows of two random 1-byte columns in 200-row
+       batches take 1,448 cycles a page. A value that recurs brings the 15
+       zero bytes behind it, so 15 to 19 extensions a page end at 16 bytes
+       and add nothing, and M3's balance was built below 16 only.
+     - serious
+     - The balance is built at every COMPARE_BYTES, in the RTL and the model.
+       At 16 the dense-match window ends 10% sooner for the same work, and
+       the peak-window power goals of 1.5, 1.6 and 1.7 are missed (README,
+       Open items).
+     - workload (rate case of 1-byte columns, rate_byte, at most 1,400 at
+       16 and at 4)

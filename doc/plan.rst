@@ -182,8 +182,7 @@ the extension runs.
 
 Extension. It runs when the winner's length equals COMPARE_BYTES, that is when
 all COMPARE_BYTES bytes were fetched and matched, unless the byte after them is
-known to differ or, below 16 compared bytes, the page's extension budget is
-spent. The lane compares that
+known to differ or the page's extension budget is spent. The lane compares that
 next byte where the candidate's word and the group both hold it
 (c mod 16 + COMPARE_BYTES < 16 and p + COMPARE_BYTES < n). The budget is a
 balance in cycles, cleared when a page starts. An extension may start only
@@ -246,20 +245,23 @@ model could not predict it. The whole pipeline freezes instead, which keeps
 the output a function of the data and costs 256 cycles a page.
 
 An extension restarts the front end, which costs 12 cycles and one a step,
-against the groups that the match jumps. At 16 compared bytes an extension
-needs a repeat of 16 bytes, which rows of random values do not hold, since the
-row format's zero runs are shorter, and the bench's rate cases and workload
-see none. Below 16 those zero runs give real repeats of 5 to 12 bytes, and at
-4 no extension saves time, since a step covers four bytes as the scan does.
-The budget bounds their cost there: a page starts at balance 0, an extension
+against the groups that the match jumps. Rows of random values still hold
+repeats as long as the compare, made of the row format's zero bytes. Below 16
+compared bytes the zero runs themselves give repeats of 5 to 12 bytes, and at 4
+no extension saves time, since a step covers four bytes as the scan does. At
+16 a narrow value recurs often within a page, and with the zero bytes behind
+it (a 1-byte value, its 7 bytes of padding and the next row's 8-byte bitmap)
+it gives repeats of exactly 16 bytes, whose extensions add nothing. The budget
+bounds their cost at every width: a page starts at balance 0, an extension
 starts only above -40 and costs at most 12 cycles more than it jumps, so
 extensions add fewer than 52 cycles to a page, and long matches that save time
 earn their own. With 1,300 cycles planned, a page of such rows takes at most
-1,352 cycles. The budget also binds on short repeats in compressible pages:
-the bench's nine cases grow from 247,716 to 272,845 compressed bytes at 4
-(run r36). At 16 the compressed pages are those of the unmended sources. The
-transpose takes one 64-bit word a cycle and the
-row assembler makes up to 8 bytes a cycle, so neither limits the page rate.
+1,352 cycles. The budget also binds on short repeats in compressible pages. At
+16 the bench's eleven other cases grow from 286,384 to 288,605 compressed bytes,
+and the workload's dense-match window ends 10% sooner for the same work, which
+raises the peak-window power (Release 1.5 memory power). The transpose takes
+one 64-bit word a cycle and the row assembler makes up to 8 bytes a cycle, so
+neither limits the page rate.
 The bench prints ``FIGURE page_cycles N``, the mean cycles per page over at
 least four back-to-back pages of such rows after the first.
 
@@ -1305,7 +1307,7 @@ Sources, constraints and build
   margin, and 1.0's pin table; 1.2's spare groups on 1.2's grid by the same
   query, fixed before the tree; the head banks' clock gates at their pins;
   1.5's ECO stage with the grade's steps (``flow/eco_grade.tcl``) and 1.5's
-  shift-mode hold stage, run with a 1.5 ps margin
+  shift-mode hold stage, run with a 5 ps margin and a slew repair
   (``flow/shift_hold_grade.tcl``); synthesis reads col_valid 130 ps late
   (``flow/speed_synthesis.sdc``). See Closure.
 
@@ -1508,18 +1510,23 @@ timing after repair; a whole layout takes minutes here.
 3. Hold. Hold repair keeps 15 ps of setup margin, as in the grade. 1.5's
    shift-mode hold stage pads within 15 ps of shift-mode hold, and in r33 it
    padded 39 column-input registers and took their functional setup to
-   -24.5 ps, since it times the shift mode alone. 1.7 runs it with a 1.5 ps
-   margin (``flow/shift_hold_grade.tcl``), from the gap between the stage's
-   own figures and sign-off's on 1.5's column-unit endpoints (0.1 to 1.2 ps,
-   run r32's databases).
+   -24.5 ps, since it times the shift mode alone. 1.7 runs it with a smaller
+   margin (``flow/shift_hold_grade.tcl``), 5 ps since its column inputs are
+   SLVT (step 5).
 4. Placement and sizing: 1.0's band and pins, unchanged.
-5. The mended sources (r38). The column gates' enables arrive late from
+5. The mended sources. The column gates' enables arrive late from
    col_valid, repair sizes gates into the DC kinds (74 to 94 ps of enable
    setup), and the ECO stage swaps those within its 10 ps setup margin to
-   ICGx5 and splits an enable still late from an input port on that input.
-   The shift-mode hold stage then pads 36 column-unit b_beat inputs, and
-   sign-off misses setup by 7.2 ps on 12 of them, so the mended 1.7 is not
-   signed off.
+   ICGx5 and splits an enable within that margin from an input port on that
+   input. The column unit's registers sit early in the tree at SS and late at
+   FF against the mean arrival that the port budgets count from, so hold
+   buffers on the column inputs cost about twice their FF delay in setup at
+   SS (12 paths 7.2 ps short in r38). The ECO stage therefore takes every
+   cell from a column input to its first register to SLVT before its repair,
+   which is the flavour with the least SS delay per ps of FF delay. The
+   shift-mode hold stage pads within 5 ps and repairs the scan-enable tree's
+   slew, which no other stage sees (r43: setup +17.5 ps, column inputs
+   +21.3 ps, hold +8.1 ps).
 
 Sign-off of the unmended sources (r34): setup +12.1 ps in func and mbist and
 +208.0 ps in shift at SS, from ``col_valid`` to the column input gate ``u_col_in.u_cg_b``, 1.4's
