@@ -98,6 +98,14 @@ leave out filler cells.
      - `release 1.7 from the mended sources, not signed off <r36_mends.rst>`_
    * - r39
      - `CI on an idle machine after the mends <r39_ci_idle.rst>`_
+   * - r40
+     - `release 1.5 with the extension budget at every width; peak-window power missed <r40_rate16.rst>`_
+   * - r41
+     - `release 1.6 with the extension budget at every width <r40_rate16.rst>`_
+   * - r42
+     - `release 1.7's new layout: column input paths in SLVT; shift-mode hold and slew missed <r40_rate16.rst>`_
+   * - r43
+     - `release 1.7's final stage with slew repair and a 5 ps margin; timing closed <r40_rate16.rst>`_
    * - mutant 7
      - `the window that r12 named does not exist; proof undecided <mutant7_window.rst>`_
    * - checks
@@ -138,6 +146,9 @@ r33's up to the ECO stage byte for byte, with nothing added after it.
 r36 to r38 are the layouts of 1.5, 1.6 and 1.7 from the mended sources, with
 the same kind of timing figures (the ECO stage's, before the shift-mode hold
 stage); r38's timing figures are those of release 1.7's ECO stage with its
-own steps. ``power.png``, ``area.png`` and ``speed.png`` are these routed
-layouts (``make power-picture``, ``area-picture``, ``speed-picture``; r36,
-r37, r38).
+own steps. r40 to r42 are the layouts of 1.5, 1.6 and 1.7 with the
+extension budget at every width, with the same kind of timing figures; r43
+is r42's layout with its shift-mode hold stage run again, so its row repeats
+r42's ECO-stage figures. ``power.png``, ``area.png`` and ``speed.png`` are
+these routed layouts (``make power-picture``, ``area-picture``,
+``speed-picture``; r40, r41, r43).

@@ -32,3 +32,7 @@ r34,627abd1+eco+metal+power,final,12.5,0.0,6.9,0.0994,0,46671,7152.6,9.8
 r36,627abd1+eco+metal+fixes+power,final,17.1,0.0,14.8,0.0996,0,46618,7240.8,0.5
 r37,627abd1+eco+metal+fixes+power,final,1.5,0.0,14.2,0.0997,0,47189,7267.1,0.5
 r38,627abd1+eco+metal+fixes+power,final,2.8,0.0,1.4,0.0985,0,47442,7222.0,8.9
+r40,627abd1+eco+metal+fixes+power,final,3.0,0.0,14.7,0.0998,0,47330,7300.1,0.5
+r41,627abd1+eco+metal+fixes+power,final,11.3,0.0,16.3,0.1000,0,46790,7235.6,0.5
+r42,627abd1+eco+metal+fixes+power,final,8.7,0.0,15.8,0.0990,0,47063,7206.6,11.6
+r43,627abd1+eco+metal+fixes+power,final,8.7,0.0,15.8,0.0990,0,47063,7206.6,11.6

@@ -42,43 +42,43 @@ plover_spw-1ghz,wire_length_um,402660
 plover_spw-1ghz-power,bench_idle_end_ns,6702.29
 plover_spw-1ghz-power,bench_idle_start_ns,2706.29
 plover_spw-1ghz-power,bench_page_cycles,1271
-plover_spw-1ghz-power,bench_peak_end_ns,15122.9
+plover_spw-1ghz-power,bench_peak_end_ns,14528.5
 plover_spw-1ghz-power,bench_peak_start_ns,9396.59
 plover_spw-1ghz-power,bench_quarter_end_ns,18880.1
 plover_spw-1ghz-power,bench_quarter_start_ns,1720.38
-plover_spw-1ghz-power,cell_area_um2,7224.64
+plover_spw-1ghz-power,cell_area_um2,7206.78
 plover_spw-1ghz-power,core_area_um2,34145.2
 plover_spw-1ghz-power,die_area_um2,35792.6
 plover_spw-1ghz-power,excepted_endpoints,1782
 plover_spw-1ghz-power,exceptions,29
-plover_spw-1ghz-power,hold_slack_ns,0.002644
+plover_spw-1ghz-power,hold_slack_ns,0.008099
 plover_spw-1ghz-power,max_delays_ns,9
 plover_spw-1ghz-power,period_ns,1
-plover_spw-1ghz-power,power_mw,68.2583
-plover_spw-1ghz-power,setup_slack_ns,-0.007236
-plover_spw-1ghz-power,synth_cells,38173
-plover_spw-1ghz-power,timed_endpoints,71704
-plover_spw-1ghz-power,wire_length_um,396482
+plover_spw-1ghz-power,power_mw,72.1094
+plover_spw-1ghz-power,setup_slack_ns,0.017475
+plover_spw-1ghz-power,synth_cells,38328
+plover_spw-1ghz-power,timed_endpoints,71771
+plover_spw-1ghz-power,wire_length_um,393459
 plover_spw-area,bench_idle_end_ns,7455.92
 plover_spw-area,bench_idle_start_ns,3011.92
 plover_spw-area,bench_page_cycles,1271
-plover_spw-area,bench_peak_end_ns,16689.4
+plover_spw-area,bench_peak_end_ns,16028.4
 plover_spw-area,bench_peak_start_ns,10321.2
 plover_spw-area,bench_quarter_end_ns,20899
 plover_spw-area,bench_quarter_start_ns,1816.38
-plover_spw-area,cell_area_um2,7267.72
+plover_spw-area,cell_area_um2,7236.23
 plover_spw-area,core_area_um2,27155
 plover_spw-area,die_area_um2,28628.1
 plover_spw-area,excepted_endpoints,1782
 plover_spw-area,exceptions,29
-plover_spw-area,hold_slack_ns,0.014078
+plover_spw-area,hold_slack_ns,0.015934
 plover_spw-area,max_delays_ns,9.111
 plover_spw-area,period_ns,1.111
-plover_spw-area,power_mw,61.569
-plover_spw-area,setup_slack_ns,0.024395
-plover_spw-area,synth_cells,37960
-plover_spw-area,timed_endpoints,71704
-plover_spw-area,wire_length_um,416588
+plover_spw-area,power_mw,64.9008
+plover_spw-area,setup_slack_ns,0.023367
+plover_spw-area,synth_cells,38128
+plover_spw-area,timed_endpoints,71771
+plover_spw-area,wire_length_um,418731
 plover_spw-eco,bench_idle_end_ns,7455.92
 plover_spw-eco,bench_idle_start_ns,3011.92
 plover_spw-eco,bench_page_cycles,1271
@@ -122,23 +122,23 @@ plover_spw-metal,wire_length_um,389337
 plover_spw-power,bench_idle_end_ns,7455.92
 plover_spw-power,bench_idle_start_ns,3011.92
 plover_spw-power,bench_page_cycles,1271
-plover_spw-power,bench_peak_end_ns,16689.4
+plover_spw-power,bench_peak_end_ns,16028.4
 plover_spw-power,bench_peak_start_ns,10321.2
 plover_spw-power,bench_quarter_end_ns,20899
 plover_spw-power,bench_quarter_start_ns,1816.38
-plover_spw-power,cell_area_um2,7241.39
+plover_spw-power,cell_area_um2,7300.51
 plover_spw-power,core_area_um2,34145.2
 plover_spw-power,die_area_um2,35792.6
 plover_spw-power,excepted_endpoints,1782
 plover_spw-power,exceptions,29
-plover_spw-power,hold_slack_ns,0.016172
+plover_spw-power,hold_slack_ns,0.013486
 plover_spw-power,max_delays_ns,9.111
 plover_spw-power,period_ns,1.111
-plover_spw-power,power_mw,61.2898
-plover_spw-power,setup_slack_ns,0.022293
-plover_spw-power,synth_cells,37960
-plover_spw-power,timed_endpoints,71704
-plover_spw-power,wire_length_um,396778
+plover_spw-power,power_mw,64.8323
+plover_spw-power,setup_slack_ns,0.015204
+plover_spw-power,synth_cells,38128
+plover_spw-power,timed_endpoints,71771
+plover_spw-power,wire_length_um,397133
 plover_spw-spares,bench_idle_end_ns,7455.92
 plover_spw-spares,bench_idle_start_ns,3011.92
 plover_spw-spares,bench_page_cycles,1271
