@@ -34,9 +34,8 @@ or 1.3 by ID; the card's own records must. What differs for the chip team:
   replace ``views/grade/``. ``make handoff RELEASE=1.7`` packages the release
   into ``build/handoff-1.7/``.
 * Power. Sign-off's peak-window power is 72.11 mW against 73.90 mW for 1.4
-  (goal: at most 70.0 mW, missed). The extension budget at 16 compared bytes
-  ends the dense-match window 10% sooner for the same work. The own power
-  check (SS, sign-off parasitics, bench activity at 0.999 ns) gives
+  (goal: at most 70.0 mW, missed for the reason given under Release 1.5).
+  The own power check (SS, sign-off parasitics, bench activity at 0.999 ns) gives
   11.30 mW of standard cells at peak, and 33.6% and 6.6% of it at quarter
   load and idle, and the memories' Liberty power as 26.73 mW at peak (bound
   26.4 mW, missed) and 9.56 mW at quarter load, against 29.38 and 15.19 mW

@@ -217,6 +217,10 @@ quarter/full 32.9% of 10.032 mW, 1.6 4.6% and 32.4% of 10.074 mW, 1.7 6.6%
 and 33.6% of 11.302 mW; SLVT 0.5%, 0.5% and 11.8% of cells; head clock pairs
 within 6.1, 6.1 and 10.7 ps.
 
+``.ci/run`` on a fresh clone of b90c4b6 with an empty build folder and an
+empty HOME passed, in 687 s (benches 683 s, the flows through placement 266
+to 344 s side by side), with the new rate case in 1.5's benches at 16 and 4.
+
 Not run: the release bars (``--release``), which fail on any open item, the
 hand-offs of the new layouts, and ``make signoff`` of 1.0 to 1.7 from a
 fresh clone.
