@@ -947,7 +947,7 @@ ifdef GRADE
 # (runs r06 and r09), a factor of 1.145, so the guard takes 1.145% of the placed count.
 # The area derivative's smaller core holds too few points on 1.2's 25 um grid, so its grid is finer
 # (plan, section Release 1.6 outline).
-AREA_SPARES_GRID := --pitch 20 --halo 1.08
+AREA_SPARES_GRID := --pitch 19 --halo 1.08
 GRADE_SPARES_GRID := $(if $(filter area,$(GRADE)),$(AREA_SPARES_GRID),$(SPARES_GRID)) --share 0.01145
 
 $(GRADE_SPARES_DIR)/sites.sha: FORCE | $(PLACE_DIR)/place.odb
