@@ -69,6 +69,15 @@
    reg         dec_valid_q;
    reg         busy_q;
    reg         active_q;
+@@ -145,7 +147,7 @@
+   reg  [3:0]     c5_head_read;
+   reg  [11:0]    c5_chain [0:3];
+   reg  [3:0]     c5_chain_read;
+-  reg  [127:0]   word [0:3];       // page-buffer word of the lane's last read
++  wire [127:0]   word [0:3];       // page-buffer word of the lane's last fetch
+ 
+   // C6: chain compare
+   reg            c6_valid;
 @@ -170,6 +172,23 @@
    reg  [47:0]    c7_chain_off;
    reg  [3:0]     c7_head_stop;     // the byte after the compared bytes differs
@@ -136,15 +145,21 @@
    end
  
    generate
-@@ -519,16 +549,28 @@
-   // A read is issued only in an advancing cycle and its data arrives in the next.
-   // If that cycle is frozen the data is held in capture, since a page-buffer write
-   // may take the copy before the pipeline moves on.
-+  // A lane takes its word from the copy that its source names, which is its own copy or
-+  // another copy whose output holds the same word (PAGE-BUFFER READ SHARING below).
+@@ -516,19 +546,32 @@
+ 
+   // PAGE-BUFFER READ DATA
+ 
+-  // A read is issued only in an advancing cycle and its data arrives in the next.
+-  // If that cycle is frozen the data is held in capture, since a page-buffer write
+-  // may take the copy before the pipeline moves on.
++  // A fetch is issued only in an advancing cycle and its word is taken at the next advance.
++  // At the edge after the fetch the copy's output holds the word. If that cycle is frozen
++  // the word is held in capture, since a page-buffer write may take the copy before the
++  // pipeline moves on. A lane takes its word from the copy that its source names, its own
++  // or another copy that holds the same word (PAGE-BUFFER READ SHARING below).
    wire [127:0] capture [0:3];
 +  wire [127:0] copy_word [0:3];
-+  reg  [3:0]   copy_used;      // copies whose output a lane takes for the group that last advanced
++  reg  [3:0]   copy_used;        // copies that a lane of the last advance takes its word from
 +
 +  always @* begin
 +    copy_used = 4'd0;
@@ -158,6 +173,7 @@
        wire        cap_clk;
 +      wire        word_clk;
        reg [127:0] held;
++      reg [127:0] fetched;
  
        spw_clock_gate u_cg_cap (
          .clk     (clk),
@@ -166,7 +182,7 @@
          .test_en (scan_en),
          .gclk    (cap_clk)
        );
-@@ -536,10 +578,21 @@
+@@ -536,28 +579,41 @@
        always @(posedge cap_clk)
          held <= copy_rdata[i];
  
@@ -175,8 +191,6 @@
 -      always @(posedge pipe_clk)
 -        word[i] <= copy_read_q[i] ? copy_rdata[i] : capture[i];
 +      assign capture[i]   = held;
-+      // At the edge after the advance that issued the fetch the copy's output still holds the
-+      // word; after a frozen cycle the capture does.
 +      assign copy_word[i] = adv_q ? copy_rdata[i] : held;
 +
 +      // The word is loaded only for a lane that fetched one.
@@ -188,11 +202,50 @@
 +      );
 +
 +      always @(posedge word_clk)
-+        word[i] <= copy_word[lane_src_q[i]];
++        fetched <= copy_word[lane_src_q[i]];
++
++      assign word[i] = fetched;
      end
    endgenerate
  
-@@ -853,6 +906,8 @@
+   // C5 AND C6: COMPARE LANES
+ 
+   // The lane's word holds the head candidate of C5 or the chain candidate of C6,
+-  // never both, so one comparator serves both.
++  // never both, so one comparator serves both. A lane with neither compares zeros.
+   wire [4:0] lane_len [0:3];
+   wire [3:0] lane_stop;
+ 
+   generate
+     for (i = 0; i < 4; i = i + 1) begin : g_lane
+-      wire            use_head = c5_head_read[i];
+-      wire [4:0]      avail    = use_head ? c5_avail : c6_avail;
+-      wire [4:0]      room     = avail - i;
+-      wire [4:0]      limit    = (room > CB[4:0]) ? CB[4:0] : room;
+-      wire [8*CB-1:0] scanned  = use_head ? c5_bytes[8*i +: 8*CB] : c6_bytes[8*i +: 8*CB];
+-      wire [3:0]      shift    = use_head ? c5_head[i][3:0] : c6_chain[i][3:0];
++      wire            use_head  = c5_head_read[i];
++      wire            use_chain = c6_chain_read[i];
++      wire [4:0]      avail     = use_head ? c5_avail : c6_avail;
++      wire [4:0]      room      = avail - i;
++      wire [4:0]      limit     = (room > CB[4:0]) ? CB[4:0] : room;
++      wire [8*CB-1:0] scanned   = ({8*CB{use_head}} & c5_bytes[8*i +: 8*CB]) |
++                                  ({8*CB{use_chain}} & c6_bytes[8*i +: 8*CB]);
++      wire [3:0]      shift     = ({4{use_head}} & c5_head[i][3:0]) | ({4{use_chain}} & c6_chain[i][3:0]);
+ 
+       spw_lz_compare #(
+         .COMPARE_BYTES (CB),
+@@ -576,7 +632,8 @@
+       // extension would add nothing and still restart the front end.
+       wire [4:0] next_at      = {1'b0, shift} + CB[4:0];
+       wire [7:0] next_word    = word[i][{next_at[3:0], 3'b000} +: 8];
+-      wire [7:0] next_scanned = use_head ? c5_bytes[8*(i + CB) +: 8] : c6_bytes[8*(i + CB) +: 8];
++      wire [7:0] next_scanned = ({8{use_head}} & c5_bytes[8*(i + CB) +: 8]) |
++                                ({8{use_chain}} & c6_bytes[8*(i + CB) +: 8]);
+ 
+       assign lane_stop[i] = !next_at[4] && (room > CB[4:0]) && (next_word != next_scanned);
+ 
+@@ -853,6 +910,8 @@
        fill_q       <= 1'b0;
        win_read_q   <= 1'b0;
        copy_read_q  <= 4'd0;
@@ -201,7 +254,7 @@
        next_group   <= 11'd0;
        win_word     <= 8'd0;
        highest      <= 10'd0;
-@@ -862,7 +917,9 @@
+@@ -862,7 +921,9 @@
        gap_count   <= (state == ST_GAP) && !gap_count;
        fill_q      <= fill_issue;
        win_read_q  <= adv && window_read;
@@ -212,20 +265,20 @@
  
        if (pg_release)
          page_tag <= (page_tag == 4'd14) ? 4'd0 : page_tag + 4'd1;
-@@ -928,39 +985,149 @@
+@@ -928,39 +989,149 @@
  
    // MEMORY REQUESTS
  
 +  // PAGE-BUFFER READ SHARING
 +  // A lane fetches a word for its head candidate or, failing that, for the chain candidate of the
-+  // group before, as the copy priority grants (C4 of the plan). The fetch is dropped where it
-+  // cannot make a match: the compare takes at most 16 - c mod 16 bytes of the word, so a
-+  // candidate with c mod 16 above 12 never reaches four bytes. A fetched word is then read only
-+  // where no copy already holds it: the lowest lane that wants a word reads it on its own copy
-+  // unless its own copy, or a copy that no lane needs in this cycle, still holds that word from
-+  // an earlier read; a higher lane that wants the same word takes the lowest lane's. A copy holds
-+  // the word of its last read until any write to the page buffer, MBIST or a reset. The window
-+  // read of copy 3 and the reads of a fill or an extension step are made as before.
++  // group before, as the copy priority grants (Plover-SPW specification, Compressor, C4). The
++  // fetch is dropped where it cannot make a match: the compare takes at most 16 - c mod 16 bytes
++  // of the word, so a candidate with c mod 16 above 12 never reaches four bytes. A fetched word
++  // is read only where no copy already holds it: the lowest lane that wants a word reads it on
++  // its own copy unless its own copy, or another copy that serves no other word in this cycle,
++  // still holds that word from its last read; a higher lane that wants the same word takes it
++  // from the same copy. A copy holds the word of its last read until any page-buffer write,
++  // MBIST or a reset. The window word, a refill and an extension step are read as before.
 +  wire copy_free_3 = !window_read;
 +
 +  always @* begin
@@ -368,7 +421,7 @@
        head_raddr[k] = adv ? bank_row[k] : c3_bank_row[k];
        head_wen[k]   = 1'b0;
        head_waddr[k] = c3_bank_row[k];
-@@ -977,12 +1144,12 @@
+@@ -977,12 +1148,12 @@
      end
    end
  
