@@ -35,3 +35,10 @@ set ::facing_pairs {
 # south pins beyond the new width move west by the die's change in width.
 set ::pin_order views/plover_spw_pins.csv
 set ::pin_spacing_tracks 2
+
+# HOLD REPAIR
+# Hold repair keeps 15 ps of setup in hand, as the grade's does. Without it, in run r46 the
+# clock-tree stage padded the column input paths with up to eight buffers, to +72.3 ps of hold at
+# FF, and sign-off read -12.2 ps of setup at SS from col_data[15], where the flow's own timing, with
+# its port budgets taken on its own parasitics, read +1.8 ps.
+set ::hold_options {-setup_margin 15}
