@@ -624,10 +624,11 @@ result.
        leaves 19.
      - medium
      - The band is taken from the macros flush with the north edge alone.
-       The derivative's pitch is 20 um, the largest that meets both 1.2's
-       density (at least 34 groups) and the query's guard of about 1% of the
-       layout's cells (44 within 10%): 40 groups.
-     - the derivative's spare stage placed 40 groups, 520 cells (r30); the
+       The derivative's pitch is the largest that meets both 1.2's density
+       (at least 34 groups) and the query's guard of about 1% of the
+       layout's cells within 10%: 19 um, 50 groups for 47 asked (plan,
+       Release 1.6 outline, Spares).
+     - the derivative's spare stage placed 50 groups, 650 cells (r48); the
        query on the 1.2, 1.4 and 1.5 layouts gives their site lists byte for
        byte (1.4's apart from the input path in its header line)
    * - A4
@@ -805,8 +806,9 @@ column gives the bench run that failed on the unmended sources and passes now.
        and add nothing, and M3's balance was built below 16 only.
      - serious
      - The balance is built at every COMPARE_BYTES, in the RTL and the model.
-       At 16 the dense-match window ends 10% sooner for the same work, and
-       the peak-window power goals of 1.5, 1.6 and 1.7 are missed (README,
-       Open items).
+       At 16 the dense-match window ends 10% sooner for the same work, which
+       raised its power above the goals of 1.5, 1.6 and 1.7; the compressor
+       now fetches a page-buffer word only where a compare needs it and reads
+       it once (plan, Release 1.5 memory power), which meets them.
      - workload (rate case of 1-byte columns, rate_byte, at most 1,400 at
        16 and at 4)

@@ -11,10 +11,10 @@ Release 1.7
 
 Release 1.7 is release 1.5's design laid out again at a 1 GHz core clock, in
 the 1.0 outline with 1.0's pins, pin order and LEF abstract (plan, section
-Release 1.7 grade). Its layout of the mended sources closes timing but is
-not signed off: its peak-window power and the memories' Liberty power at
-peak miss their goals (run r43), and the figures below are those of that
-layout. It replaces the 1 GHz grade (release 1.4) on the card:
+Release 1.7 grade). Its layout of the mended sources with the page-buffer
+fetch rules (run r47) is signed off by ``make signoff-1.7``, and the figures
+below are those of that layout. It replaces the 1 GHz grade (release 1.4) on
+the card:
 the same slot, pins and clock, with 1.5's memory clock power. The sources,
 bench and cases are 1.5's, so function, registers, throughput (1,271 cycles a
 page) and ID 0x53505703 are 1.5's, and software cannot tell 1.7 from 1.5, 1.4
@@ -22,10 +22,10 @@ or 1.3 by ID; the card's own records must. What differs for the chip team:
 
 * Clock and port budgets are the grade's: clk_core 1.0 ns in func and mbist,
   clk_ring 8 ns, the shift clocks 10 ns, the column stream 720 ps outside in
-  and out, AXI 500 ps, the same uncertainty. Setup at SS is +17.5 ps in func
-  (head bank 3 to chain bank 1), +21.2 ps in mbist and +262.3 ps in shift;
-  the column inputs hold +21.3 ps. Hold at FF is +8.1 ps (``col_null[1]`` to
-  ``u_col_in.b_beat[129]``). The cells from each column input to its first
+  and out, AXI 500 ps, the same uncertainty. Setup at SS is +13.5 ps in func
+  and mbist (``col_data[89]`` to ``u_col_in.b_beat[89]``) and +180.6 ps in
+  shift. Hold at FF is +13.2 ps (``col_data[35]`` to
+  ``u_col_in.b_beat[35]``). The cells from each column input to its first
   register are SLVT.
 * Views. The LEF abstract and pin table are 1.0's (``views/plover_spw.lef``,
   ``views/plover_spw_pins.csv``), which sign-off compares with the rebuilt
@@ -33,33 +33,32 @@ or 1.3 by ID; the card's own records must. What differs for the chip team:
   for func, shift and mbist at SS and FF, from its layout at 1.0 ns: they
   replace ``views/grade/``. ``make handoff RELEASE=1.7`` packages the release
   into ``build/handoff-1.7/``.
-* Power. Sign-off's peak-window power is 72.11 mW against 73.90 mW for 1.4
-  (goal: at most 70.0 mW, missed for the reason given under Release 1.5).
-  The own power check (SS, sign-off parasitics, bench activity at 0.999 ns) gives
-  11.30 mW of standard cells at peak, and 33.6% and 6.6% of it at quarter
-  load and idle, and the memories' Liberty power as 26.73 mW at peak (bound
-  26.4 mW, missed) and 9.56 mW at quarter load, against 29.38 and 15.19 mW
-  in 1.4. These memory figures rest on the kit's placeholder Liberty and are
-  estimates.
-* IR drop. The grid is 1.0's. Static drop at peak-window power is 1.97% on
-  VDD and 2.06% on VSS (1.4: 2.20% and 2.02%).
-* Clock tree. Insertion 398.5 ps and spread 87.7 ps at SS (1.4: 409.7 and
-  81.5 ps). The head banks' read and write clocks stand within 10.7 ps of
+* Power. Sign-off's peak-window power is 69.85 mW against 73.90 mW for 1.4
+  (goal: at most 70.0 mW). The own power check (SS, sign-off parasitics,
+  bench activity at 0.999 ns) gives 11.66 mW of standard cells at peak, and
+  35.1% and 8.9% of it at quarter load and idle, and the memories' Liberty
+  power as 24.25 mW at peak (bound 26.4 mW) and 8.57 mW at quarter load,
+  against 29.38 and 15.19 mW in 1.4. These memory figures rest on the kit's
+  placeholder Liberty and are estimates.
+* IR drop. The grid is 1.0's. Static drop at peak-window power is 1.88% on
+  VDD and 2.00% on VSS (1.4: 2.20% and 2.02%).
+* Clock tree. Insertion 414.6 ps and spread 83.5 ps at SS (1.4: 409.7 and
+  81.5 ps). The head banks' read and write clocks stand within 4.0 ps of
   each other.
-* Scan and spares. 16 chains, the longest 614 stages, stitched on the 1.7
+* Scan and spares. 16 chains, the longest 617 stages, stitched on the 1.7
   placement, so 1.4 and 1.5 patterns do not apply. 43 spare groups (559 cells)
   of 1.2's kinds on 1.2's grid, placed before the clock tree, all idle.
-* Cells. 47,066 cells on the layout, 11.8% of the functional cells SLVT
+* Cells. 50,306 cells on the layout, 15.1% of the functional cells SLVT
   (1.4: 9.2%).
-* What stays 1.5's: the register map, the memory activity (2.87 clock-pin
-  cycles a cycle at quarter load, 9.21 at peak, no memory clocked idle), the
+* What stays 1.5's: the register map, the memory activity (2.50 clock-pin
+  cycles a cycle at quarter load, 8.28 at peak, no memory clocked idle), the
   head banks' gate pairs and the shift-mode hold stage (here at a 5 ps
   margin, with a slew repair). What stays 1.4's: the slot, the clock and port budgets, the SDC by
   mode at 1.0 ns and the flow settings of the grade. Release 1.4 stays
   signed off and built by ``make signoff``, for cards that carry it.
-* The figures are those of run r43; r38's layout of the mended sources
-  before the budget applied at 16 is in r36's record, the unmended layout's
-  in r34.
+* The figures are those of run r47; the layouts of the mended sources before
+  the page-buffer fetch rules are in r40's record (r43) and r36's (r38), the
+  unmended layout's in r34.
 
 Release 1.6
 -----------
@@ -71,7 +70,7 @@ registers, throughput (1,271 cycles a page) and ID 0x53505703 are 1.5's, and
 software cannot tell them apart. What differs for the chip team:
 
 * Outline. The die is 207.090 x 138.240 um (28,628.1 um2, 1.498 to 1), the
-  core 202.770 x 133.920 um with 2.16 um margins, and utilization 67.4%. The
+  core 202.770 x 133.920 um with 2.16 um margins, and utilization 69.1%. The
   twelve page-buffer, head and chain memories stand along the north edge in
   1.0's order and spacing from x = 9.41 um, and the two transpose banks stand
   side by side in the strip below, flush with the south edge (bank 0 in MY at
@@ -85,33 +84,34 @@ software cannot tell them apart. What differs for the chip team:
   layers, signals on M2 to M7 and the grid on M8 and M9, as 1.0's.
 * Bump sites. Bumps stay at 25 + 50 i um from the die origin, VDD in even
   columns: 6 VDD at x = 25 and 125 um and 6 VSS at x = 75 and 175 um, rows at
-  25, 75 and 125 um (1.0 has 9 and 6). Static drop at 64.90 mW of peak-window
-  power is 1.96% on VDD and 1.78% on VSS.
+  25, 75 and 125 um (1.0 has 9 and 6). Static drop at 62.63 mW of peak-window
+  power is 1.87% on VDD and 1.76% on VSS.
 * Timing models. ``views/area/plover_spw_MODE_CORNER.lib`` for func, shift and
   mbist at SS and FF, from the 1.6 layout, with 1.5's arcs at other pin
-  places. Setup at SS is +23.4 ps in func and +23.9 ps in mbist, hold at FF
-  +15.9 ps.
-* Power. Sign-off's peak-window power is 64.90 mW (1.5: 64.83), above the
-  goal of 63.5 mW, for 1.5's reason, so 1.6 is not signed off. The own power
-  check gives 10.07 mW of standard cells at peak, and 32.4% and 4.6% of it at
-  quarter load and idle, and the memories' Liberty power 1.5's.
-* Clock tree. Insertion 406.6 ps and spread 103.9 ps at SS (1.5: 430.9 and
-  98.4 ps). The head banks' two clocks stand up to 6.1 ps apart.
-* Scan and spares. 16 chains, the longest 614 stages, stitched on the 1.6
-  placement, so 1.5 patterns do not apply. 40 spare groups (520 cells) of
-  1.2's kinds on a 20 um grid, all idle.
+  places. Setup at SS is +12.0 ps in func and mbist (``col_data[13]`` to
+  ``u_col_in.b_beat[13]``), hold at FF +15.7 ps. Hold repair keeps 15 ps of
+  setup in hand, as the grade's does.
+* Power. Sign-off's peak-window power is 62.63 mW (1.5: 62.23; goal: at most
+  63.5 mW). The own power check gives 10.17 mW of standard cells at peak,
+  and 33.0% and 5.0% of it at quarter load and idle, and the memories'
+  Liberty power 1.5's.
+* Clock tree. Insertion 455.5 ps and spread 100.1 ps at SS (1.5: 409.4 and
+  90.8 ps). The head banks' two clocks stand up to 10.5 ps apart.
+* Scan and spares. 16 chains, the longest 617 stages, stitched on the 1.6
+  placement, so 1.5 patterns do not apply. 50 spare groups (650 cells) of
+  1.2's kinds on a 19 um grid, all idle.
 * What stays 1.5's: the register map, the memory activity and its figures,
   the constraints by mode, the shift-mode hold stage and the reset and test
   behaviour. ``make handoff RELEASE=1.6`` packages the release into
   ``build/handoff-1.6/``.
-* The figures are those of run r41, the layout of the mended sources with the
-  extension budget at every width.
+* The figures are those of run r48, the layout of the mended sources with the
+  page-buffer fetch rules.
 
 Release 1.5
 -----------
 
 Release 1.5 is the 1.3 function laid out again at 900 MHz with one RTL patch
-that cuts the memories' clock activity at part load, in the 1.0 outline with
+that cuts the memories' clock activity, in the 1.0 outline with
 1.0's pins, pin order and LEF abstract, so that it takes 1.3's place on the
 card (plan, section Release 1.5 memory power). What differs for the chip
 team:
@@ -127,49 +127,53 @@ team:
   0x53505703, so software cannot tell 1.5 to 1.7 from 1.3, or the mended
   layouts from the first ones, by ID; the card's own records must.
 * Memory activity. Each head register file has a gate for its read clock and
-  one for its write clock, and a frozen compressor no longer reads its rows
-  again. At quarter load the memories' clock pins run 2.87 cycles a cycle
-  against 4.96 in 1.3, at peak 9.21 against 10.20; idle opens no memory. The
+  one for its write clock, a frozen compressor no longer reads its rows
+  again, and the compressor fetches a page-buffer word only where a compare
+  needs it and reads it once. At quarter load the memories' clock pins run
+  2.50 cycles a cycle against 4.96 in 1.3, at peak 8.28 against 10.20; idle
+  opens no memory. The
   extension budget at 16 compared bytes ends the workload's dense-match
   window 10% sooner for the same work, so the peak figures are taken over a
   shorter window than 1.3's.
 * Power. The own power check (SS, sign-off parasitics, bench activity at
-  1.111 ns) gives the memories' Liberty power as 24.22 mW at peak, above the
-  release's bound of 24.0 mW, and 8.78 mW at quarter load, against 26.60 and
-  13.84 mW on the 1.3 database. Standard cells take 10.03 mW at peak (1.3:
-  9.15), and 32.9% and 5.2% of it at quarter load and idle. These memory
-  figures rest on the kit's placeholder Liberty and are estimates; under the
-  specification's full-access figures the saving is the dropped repeats,
-  about 1.4 mW at quarter load and 0.5 mW at peak. The own check leaves out
+  1.111 ns) gives the memories' Liberty power as 21.99 mW at peak (bound
+  24.0 mW) and 7.89 mW at quarter load, against 26.60 and 13.84 mW on the 1.3
+  database. Standard cells take 9.78 mW at peak (1.3: 9.15), and 33.0% and
+  5.0% of it at quarter load and idle. These memory figures rest on the kit's
+  placeholder Liberty and are estimates; under the specification's
+  full-access figures the saving against the mended 1.3 sources is about
+  3.1 mW at quarter load and 3.2 mW at peak (``make power-access``). The own
+  check leaves out
   the macros' bus-pin energy (about 0.9 mW at quarter load and 2.9 mW at
   peak).
-* Sign-off's peak-window power is 64.83 mW against 66.28 mW for 1.3, with the
-  specification's 30.0 mW of memory estimates, above the release's goal of
-  63.5 mW, so 1.5 is not signed off.
-* IR drop. The grid is 1.0's. Static drop at peak-window power is 1.75% on
-  VDD and 1.85% on VSS (1.3: 2.00% and 1.81%).
+* Sign-off's peak-window power is 62.23 mW against 66.28 mW for 1.3, with the
+  specification's 30.0 mW of memory estimates (goal: at most 63.5 mW).
+* IR drop. The grid is 1.0's. Static drop at peak-window power is 2.11% on
+  VDD and 1.79% on VSS (1.3: 2.00% and 1.81%).
 * Timing models. ``views/power/plover_spw_MODE_CORNER.lib`` for func, shift
   and mbist at SS and FF, from the 1.5 layout. The LEF abstract and pin table
   are 1.0's committed ones, which sign-off compares with the rebuilt ones.
   ``make handoff RELEASE=1.5`` packages the release into
   ``build/handoff-1.5/``.
-* Timing. Setup at SS is +15.2 ps in func, which leaves the MBIST run
-  register free, and +16.5 ps in mbist, hold at FF +13.5 ps. The hand-off SDC
+* Timing. Setup at SS is +11.7 ps in func, which leaves the MBIST run
+  register free, and +11.7 ps in mbist (``col_valid`` to
+  ``u_col_in.u_cg_b``'s enable in both), hold at FF +15.8 ps. The hand-off SDC
   and timing models of func time both configurations, and mbist's hold run_q
   high, so the AXI ready and BVALID setup arcs are larger in func (r36:
   axi_awready +70.8 ps against -126.7 ps at SS). The two clocks of a head bank are not
   checked against each other by any timer; the forwarding makes the result
   the same whichever arrives first, and the own clock check reports each
   pair's spread.
-* Scan. 16 chains, the longest 614 stages, stitched on the 1.5 placement, so
+* Scan. 16 chains, the longest 617 stages, stitched on the 1.5 placement, so
   1.3 patterns do not apply. The 1.5 layout has a stage that repairs hold in
   the shift mode on scan_en's paths to the SE pins, which the functional
   stages never time.
 * Spares. 43 groups and 559 cells of 1.2's kinds on 1.2's grid, placed before
   the clock tree, all idle.
-* The figures are those of run r40, the layout of the mended sources with the
-  extension budget at every width; r36 holds the mended layout's before that
-  change, and r28 and r29 the first layout's.
+* The figures are those of run r45, the layout of the mended sources with the
+  page-buffer fetch rules; r40 and r36 hold the mended layouts' before that
+  change and before the extension budget at every width, and r28 and r29 the
+  first layout's.
 
 Release 1.4
 -----------

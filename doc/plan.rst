@@ -132,7 +132,9 @@ min(n, 4g + 3 + COMPARE_BYTES) or the page is final.
 
 C2, head grant and read. In each bank the lowest lane with a hash in that bank
 is granted, and every lane with a hash in the same bank and row is granted
-with it. The other lanes are not granted. The granted row of each bank is read.
+with it. The other lanes are not granted. The granted row of each bank is read,
+unless every granted lane of the bank takes its head value from an insertion
+(C3), since then no lane uses the bank's word.
 
 C3, candidates and insertion. A head slot is 16 bits, a page tag in 15:12 and
 a position in 11:0. Tag 15 is never valid, and the page tag counts 0 to 14
@@ -167,6 +169,22 @@ never gets its chain candidate. Lane i's chain candidate of group G is dropped
 when lane i of group G + 1 has a valid head candidate that is not dropped. The
 page's last group has no successor, so its chain candidates are kept. After a
 restart the window is refilled before the first group enters C1.
+
+The priority decides which candidates are compared. The reads that serve them
+change no result, and a word is fetched only where a compare needs it:
+
+* A candidate with c mod 16 above 12 is compared on at most three bytes (C5
+  and C6) and can never match. It keeps its place in the priority, so it still
+  drops the chain candidate behind it, but its word is not fetched and it is
+  compared as no candidate.
+* A word is read once. The lowest lane that fetches a word reads it on its own
+  copy, unless its own copy, or another copy that serves no other word in
+  that cycle, still holds that word from its last read. A higher lane that
+  fetches the same word takes it from wherever the lowest one does. A copy
+  holds the word of its last read until any page-buffer write, MBIST or a
+  reset.
+* The window word, a refill and an extension step are read as before, each on
+  its own copies.
 
 C5 and C6, compare. For a candidate c at position p the fetched bytes are
 F = min(COMPARE_BYTES, 16 - c mod 16, n - p). The length is the count of
@@ -1016,7 +1034,9 @@ memory estimates added.
 The change
 ~~~~~~~~~~
 
-Two causes stand out in the count.
+Three causes stand out in the count, the third in the count of the sources
+with the extension budget at every compare width (Extension), whose
+dense-match window ends 10% sooner for the same work.
 
 1. Each head register file has a read and a write clock, and its wrapper
    drove both from one gate, so a cycle with a read or a write clocked both
@@ -1025,6 +1045,14 @@ Two causes stand out in the count.
 2. A frozen compressor cycle read the held group's head and chain rows again:
    0.684 head and 0.444 chain reads a cycle at quarter load, of which only
    0.121 and 0.041 fall in the first frozen cycle after an advance.
+3. Page-buffer reads that no compare needs. In the workload's peak window
+   (run r44: ``make power-access`` on the sources with the budget, and a
+   probe that classed each read) the copies make 10,384 reads, 2.02 a cycle. 1,222 fetch a candidate that cannot match
+   (c mod 16 above 12), and 3,224 read a word that another lane reads in the
+   same cycle or that a copy's output still holds. The head banks make a
+   further 295 reads whose word no lane uses: 238 where every granted lane
+   takes its head value from an insertion, and 57 frozen reads after such
+   an advance.
 
 The patch (``eco/power/rtl.patch``, applied after 1.1's and 1.3's by ``make
 power-sources``) changes two files.
@@ -1039,11 +1067,22 @@ power-sources``) changes two files.
   writes, and no write reaches a head or chain bank while the pipeline is
   frozen, so the macro's output holds the held group's word for the rest of
   the freeze.
+* ``spw_lz``, fetches (Compressor, C2 and C4): a head bank is read only where
+  a granted lane uses its word, and the page-buffer fetches follow C4's
+  rules. A record of the word on each copy's output (eight bits and a valid
+  bit a copy, on the free-running clock behind a gate of its own) finds the
+  copies that hold a word; each lane's word register takes one of the four
+  copies' outputs by a two-bit source kept from the fetch, and is loaded only
+  when the lane fetched. The capture of a copy's output in the first frozen
+  cycle after an advance covers the copies that a lane takes from, read or
+  held, and the reads of a refill or an extension step as before.
 
 No register of the register map, no state and no port changes, and ID stays
-0x53505703. The count showed no other unused access that the change would
-need: the copies' reads all serve a window, head or chain fetch or an
-extension step, and the transpose banks are untouched.
+0x53505703. ``active`` counts the fetches that the priority grants, read or
+not, so the unit's clock gate opens in the same cycles as before. The count
+shows no other unused access: every remaining copy read fetches a word that no
+copy holds for a candidate that can match, or a window word, a refill or an
+extension step; and the transpose banks are untouched.
 
 Read during write
 ~~~~~~~~~~~~~~~~~
@@ -1099,6 +1138,19 @@ Cases worked through
 * Head clear and page start: CLEAR writes with the read clock closed. A page
   starts after non-advancing cycles (GAP, IDLE, FILL), so ``head_stale`` is
   low, and the first group of the page reads its rows at an advance.
+* Page-buffer write in a freeze: the write clears every copy's record, so no
+  lane takes a held word across a write, and a word that a candidate needs is
+  written before its bytes are committed, so it is read again afterwards. The
+  capture in the first frozen cycle has already taken every copy that a lane
+  takes from, so the write can take the copies as before.
+* Refill and extension: their reads are made as before, their words enter
+  the record, and the extension takes its data from the capture of its own
+  reads. An extension drops the groups in flight, so no lane waits on a
+  capture across it.
+* Reset, MBIST and scan: ``rst`` and ``mb_sel`` clear the record and open its
+  gate, ``abort`` clears the lanes' fetch flags, and the record's gate and the
+  lanes' word gates take ``scan_en`` as test enable. After scan a reset comes
+  before any page, and clears the record.
 
 Release 1.6 outline
 -------------------
@@ -1248,11 +1300,12 @@ site lists come out byte for byte), and keeps the transpose banks in the
 strip from lowering the band floor. On the new core, 1.2's 25 um grid gives
 16 grid points in the strip, 12 in the four lane channels and 4 beside the
 units, 32 in all. The query's own guard also asks for about 1% of the layout's
-cells in spares, which the smaller core does not change: 44 groups, within
-10%, for the 46,098 cells of the placed derivative. A 20 um pitch gives 20
-grid points, 16 channel points and 4 unit groups, 40 in all, the largest pitch
-that meets both bounds (23 um gives 38, which the guard refuses). That is
-1.47 groups per 1,000 um2 of core, against 1.2's 1.26.
+cells in spares, which the smaller core does not change: 47 groups, within
+10%, for the 48,758 cells of the placed derivative with the page-buffer fetch
+rules (Release 1.5 memory power). A 19 um pitch gives 30 grid points, 16
+channel points and 4 unit groups, 50 in all, the largest pitch that meets both
+bounds (20 um gives 40, which the guard refuses). That is 1.84 groups per
+1,000 um2 of core, against 1.2's 1.26.
 
 Paths that change
 ~~~~~~~~~~~~~~~~~
@@ -1464,13 +1517,11 @@ Quarter load binds, at 0.728 mW: about 9,400 mean logic cells in SLVT, or
 Power
 ~~~~~
 
-The memories' clock-pin cycles are 1.5's (2.754 a cycle at quarter load and
-8.117 at peak), and each costs a ninth more power at 1 GHz. Sign-off's peak
-window is then estimated at about 10.4 mW of standard cells (1.4's, whose
-added leakage it holds), 24.4 mW of memories' Liberty power (1.5's 22.1 mW
-with its 1.8 mW of leakage apart and the rest times 10/9) and 33.4 mW of the
-specification's memory estimates times 10/9, as in 1.4: about 68.2 mW against
-the goal of 70.0 mW (1.4: 73.90 mW).
+The memories' clock-pin cycles are 1.5's (2.50 a cycle at quarter load and
+8.28 at peak, run r44), and each costs a ninth more power at 1 GHz. Sign-off's
+peak window holds 11.67 mW of standard cells, 24.77 mW of memories' Liberty
+power and 33.42 mW of the specification's memory estimates times 10/9, as in
+1.4: 69.85 mW against the goal of 70.0 mW (run r47; 1.4: 73.90 mW).
 
 The own memory bounds scale the dynamic part of 1.5's by 10/9 and keep the
 1.8 mW of macro leakage as it is (G3): at most 10.9 mW of memories' Liberty

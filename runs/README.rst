@@ -106,6 +106,18 @@ leave out filler cells.
      - `release 1.7's new layout: column input paths in SLVT; shift-mode hold and slew missed <r40_rate16.rst>`_
    * - r43
      - `release 1.7's final stage with slew repair and a 5 ps margin; timing closed <r40_rate16.rst>`_
+   * - r44
+     - `memory count: page-buffer reads that no compare needs <r44_fetches.rst>`_
+   * - r45
+     - `release 1.5 with the page-buffer fetch rules; signed off <r44_fetches.rst>`_
+   * - r46
+     - `release 1.6 with the page-buffer fetch rules; column input setup missed at sign-off <r44_fetches.rst>`_
+   * - r47
+     - `release 1.7 with the page-buffer fetch rules; signed off <r44_fetches.rst>`_
+   * - r48
+     - `release 1.6 with hold repair keeping 15 ps of setup; signed off <r44_fetches.rst>`_
+   * - r49
+     - `release 1.3's frozen tool row tried again with sign-off 1.6d; still open <r44_fetches.rst>`_
    * - mutant 7
      - `the window that r12 named does not exist; proof undecided <mutant7_window.rst>`_
    * - checks
@@ -149,6 +161,9 @@ stage); r38's timing figures are those of release 1.7's ECO stage with its
 own steps. r40 to r42 are the layouts of 1.5, 1.6 and 1.7 with the
 extension budget at every width, with the same kind of timing figures; r43
 is r42's layout with its shift-mode hold stage run again, so its row repeats
-r42's ECO-stage figures. ``power.png``, ``area.png`` and ``speed.png`` are
-these routed layouts (``make power-picture``, ``area-picture``,
-``speed-picture``; r40, r41, r43).
+r42's ECO-stage figures. r45 to r48 are the layouts of 1.5, 1.6, 1.7 and 1.6
+again with the page-buffer fetch rules, with the same kind of timing figures;
+r46's cell count was not kept, since r48 rebuilt its folder. r44 counted
+memory accesses and has no layout row. ``power.png``, ``area.png`` and
+``speed.png`` are these routed layouts (``make power-picture``,
+``area-picture``, ``speed-picture``; r45, r48, r47).

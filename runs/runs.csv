@@ -36,3 +36,7 @@ r40,627abd1+eco+metal+fixes+power,final,3.0,0.0,14.7,0.0998,0,47330,7300.1,0.5
 r41,627abd1+eco+metal+fixes+power,final,11.3,0.0,16.3,0.1000,0,46790,7235.6,0.5
 r42,627abd1+eco+metal+fixes+power,final,8.7,0.0,15.8,0.0990,0,47063,7206.6,11.6
 r43,627abd1+eco+metal+fixes+power,final,8.7,0.0,15.8,0.0990,0,47063,7206.6,11.6
+r45,627abd1+eco+metal+fixes+power,final,2.5,0.0,16.5,0.0999,0,48995,7512.7,0.3
+r46,627abd1+eco+metal+fixes+power,final,1.8,0.0,15.6,0.0988,0,,7653.0,0.3
+r47,627abd1+eco+metal+fixes+power,final,6.1,0.0,13.6,0.0993,0,50304,7591.2,15.0
+r48,627abd1+eco+metal+fixes+power,final,5.4,0.0,15.9,0.0988,0,50506,7651.2,0.3

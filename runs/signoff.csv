@@ -46,19 +46,19 @@ plover_spw-1ghz-power,bench_peak_end_ns,14528.5
 plover_spw-1ghz-power,bench_peak_start_ns,9396.59
 plover_spw-1ghz-power,bench_quarter_end_ns,18880.1
 plover_spw-1ghz-power,bench_quarter_start_ns,1720.38
-plover_spw-1ghz-power,cell_area_um2,7206.78
+plover_spw-1ghz-power,cell_area_um2,7591.34
 plover_spw-1ghz-power,core_area_um2,34145.2
 plover_spw-1ghz-power,die_area_um2,35792.6
 plover_spw-1ghz-power,excepted_endpoints,1782
 plover_spw-1ghz-power,exceptions,29
-plover_spw-1ghz-power,hold_slack_ns,0.008099
+plover_spw-1ghz-power,hold_slack_ns,0.013224
 plover_spw-1ghz-power,max_delays_ns,9
 plover_spw-1ghz-power,period_ns,1
-plover_spw-1ghz-power,power_mw,72.1094
-plover_spw-1ghz-power,setup_slack_ns,0.017475
-plover_spw-1ghz-power,synth_cells,38328
-plover_spw-1ghz-power,timed_endpoints,71771
-plover_spw-1ghz-power,wire_length_um,393459
+plover_spw-1ghz-power,power_mw,69.8516
+plover_spw-1ghz-power,setup_slack_ns,0.013549
+plover_spw-1ghz-power,synth_cells,40185
+plover_spw-1ghz-power,timed_endpoints,72157
+plover_spw-1ghz-power,wire_length_um,412853
 plover_spw-area,bench_idle_end_ns,7455.92
 plover_spw-area,bench_idle_start_ns,3011.92
 plover_spw-area,bench_page_cycles,1271
@@ -66,19 +66,19 @@ plover_spw-area,bench_peak_end_ns,16028.4
 plover_spw-area,bench_peak_start_ns,10321.2
 plover_spw-area,bench_quarter_end_ns,20899
 plover_spw-area,bench_quarter_start_ns,1816.38
-plover_spw-area,cell_area_um2,7236.23
+plover_spw-area,cell_area_um2,7651.96
 plover_spw-area,core_area_um2,27155
 plover_spw-area,die_area_um2,28628.1
 plover_spw-area,excepted_endpoints,1782
 plover_spw-area,exceptions,29
-plover_spw-area,hold_slack_ns,0.015934
+plover_spw-area,hold_slack_ns,0.015718
 plover_spw-area,max_delays_ns,9.111
 plover_spw-area,period_ns,1.111
-plover_spw-area,power_mw,64.9008
-plover_spw-area,setup_slack_ns,0.023367
-plover_spw-area,synth_cells,38128
-plover_spw-area,timed_endpoints,71771
-plover_spw-area,wire_length_um,418731
+plover_spw-area,power_mw,62.6334
+plover_spw-area,setup_slack_ns,0.012036
+plover_spw-area,synth_cells,39990
+plover_spw-area,timed_endpoints,72157
+plover_spw-area,wire_length_um,446348
 plover_spw-eco,bench_idle_end_ns,7455.92
 plover_spw-eco,bench_idle_start_ns,3011.92
 plover_spw-eco,bench_page_cycles,1271
@@ -126,19 +126,19 @@ plover_spw-power,bench_peak_end_ns,16028.4
 plover_spw-power,bench_peak_start_ns,10321.2
 plover_spw-power,bench_quarter_end_ns,20899
 plover_spw-power,bench_quarter_start_ns,1816.38
-plover_spw-power,cell_area_um2,7300.51
+plover_spw-power,cell_area_um2,7512.91
 plover_spw-power,core_area_um2,34145.2
 plover_spw-power,die_area_um2,35792.6
 plover_spw-power,excepted_endpoints,1782
 plover_spw-power,exceptions,29
-plover_spw-power,hold_slack_ns,0.013486
+plover_spw-power,hold_slack_ns,0.015831
 plover_spw-power,max_delays_ns,9.111
 plover_spw-power,period_ns,1.111
-plover_spw-power,power_mw,64.8323
-plover_spw-power,setup_slack_ns,0.015204
-plover_spw-power,synth_cells,38128
-plover_spw-power,timed_endpoints,71771
-plover_spw-power,wire_length_um,397133
+plover_spw-power,power_mw,62.2288
+plover_spw-power,setup_slack_ns,0.011715
+plover_spw-power,synth_cells,39990
+plover_spw-power,timed_endpoints,72157
+plover_spw-power,wire_length_um,407398
 plover_spw-spares,bench_idle_end_ns,7455.92
 plover_spw-spares,bench_idle_start_ns,3011.92
 plover_spw-spares,bench_page_cycles,1271
