@@ -259,5 +259,12 @@ frozen`` with sign-off 1.6d, the version r34 used, still reads
 row stays. ``make metal-m1``, the own check that stands in, passed: the two
 GDS files are equal on 19/0.
 
+CI
+--
+
+``.ci/run`` on a fresh clone of 866a39e with an empty build folder and an
+empty HOME passed, in 646 s (benches 643 s, the flows through placement 269
+to 332 s side by side), with the machine otherwise idle.
+
 Not run: the hand-offs of the new layouts and ``make signoff`` of 1.0 to 1.7
 from a fresh clone.
